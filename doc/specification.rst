@@ -1,0 +1,636 @@
+.. ============================================================================
+.. specification.rst     LIEKSA-IQD block specification
+.. ============================================================================
+
+==============================
+LIEKSA-IQD block specification
+==============================
+
+1 Design
+========
+
+LIEKSA-IQD is the image-quality self-diagnosis engine of the camera
+processor. It watches the luma output of the ISP for lens blockage, blur, fog
+and frozen video, and reports the affected regions of every frame to the
+safety monitor. One instance serves all eight cameras. Frames arrive whole,
+one camera at a time, as a stream of four 8-bit pixels per cycle. Each frame
+is cut into a grid of 16 x 16 tiles. Every tile is measured, classified
+against thresholds that software programs over AXI4-Lite, filtered over time
+per camera, and the flagged tiles of a frame are merged into at most 16
+regions that leave the block as 64-bit report words.
+
+The block is implemented flat, as one level named ``lieksa_iqd``, on ASAP7.
+The ports, registers and report words are specified in the LIEKSA-IQD
+interface specification, and the arrays in the LIEKSA-IQD memory map. This
+document gives the function, the pipeline, the memories, the floorplan and
+the clocking.
+
+The main figures are these.
+
+============================== ===================================
+Item                           Value
+============================== ===================================
+Core clock ``clk``             1.4 GHz (714 ps) at SS, 0.63 V, 100 C
+AXI4-Lite clock ``axi_clk``    700 MHz, ``clk`` divided by two
+Throughput                     one group of four pixels per cycle
+Line length                    512 to 4,096 pixels, multiple of 64
+Frame height                   64 to 2,304 lines, multiple of 16
+Tile grid                      16 x 16 tiles per frame
+Cameras                        8 (3-bit tag)
+Reports per frame              at most 16 regions and one summary
+Tile update                    8 cycles, bound 10
+Orientations (``ORIENTATIONS``) 4, legal 2 to 6
+SRAM macros                    40 x ``fakeram_256x64``, 3 x ``fakeram7_64x256``
+============================== ===================================
+
+Eight 8 MP cameras at 30 frames/s give 2.0 Gpixel/s, or 498 M groups/s,
+which is 36% of the group rate at 1.4 GHz. ISP bursts at twice that rate
+take 71%. The block never stalls the stream once it is out of reset.
+
+2 Frame geometry
+================
+
+2.1 Pixels and groups
+---------------------
+
+A frame is ``W`` pixels wide and ``H`` lines high. Pixel ``p(x, y)`` has
+column ``x`` (0 at the left) and line ``y`` (0 at the top). Each accepted
+group holds four pixels of one line, so group ``g`` of line ``y`` holds
+columns ``4g`` to ``4g+3``, lane ``i`` being column ``4g+i``. Lines hold
+``W/4`` groups.
+
+``W`` and ``H`` come from the geometry register of the active parameter set
+(Section 7), in units of 64 pixels and 16 lines. The legal ranges are
+``W`` = 512 to 4,096 and ``H`` = 64 to 2,304. A committed value outside its
+range is replaced by the nearer limit.
+
+2.2 Tiles and sub-blocks
+------------------------
+
+A tile is ``TW = W/16`` pixels wide (32 to 256) and ``TH = H/16`` lines high
+(4 to 144). Tile ``(tx, ty)`` holds the columns ``tx*TW`` to
+``(tx+1)*TW-1`` and the lines ``ty*TH`` to ``(ty+1)*TH-1``.
+
+Each tile is further cut into 4 x 4 sub-blocks for its thumbnail. The
+sub-block column is ``sc = (x - tx*TW) / QW`` with ``QW = TW/4``, which is
+exact. The sub-block row is ``sr = min(3, (y - ty*TH) / QH)`` with
+``QH = floor(TH/4)``, so that the last sub-block row takes the remainder of
+up to three lines. Thumbnail cell ``k = 4*sr + sc``.
+
+2.3 Window centres and the border mask
+--------------------------------------
+
+Every statistic is computed on 5 x 5 windows. The window centred at
+``(xc, yc)`` holds ``p(xc+dx, yc+dy)`` for ``dx`` and ``dy`` from -2 to 2;
+``dy`` grows downwards.
+
+A centre is valid when ``2 <= xc <= W-3`` and ``2 <= yc <= H-3``. Only valid
+centres contribute to any statistic of any tile, the thumbnail included. A
+centre belongs to the tile and sub-block that contain the pixel
+``p(xc, yc)``. Because the two lines and columns at each frame edge are
+masked, the last valid centre of a frame is complete when the last pixel of
+the frame arrives. No frame needs drain cycles, and frames may follow each
+other with no gap.
+
+The pipeline processes the centres ``(4g+i-2, y-2)`` when group ``g`` of line
+``y`` is accepted. A tile row is therefore complete when the last group of
+line ``(ty+1)*TH+1`` is accepted, and the last tile row when the last group of
+the frame is accepted.
+
+3 Measurements
+==============
+
+3.1 Directional filter bank
+---------------------------
+
+For each valid centre the filter bank computes a high-band response (second
+difference at distance 1) and a mid-band response (distance 2) in each of
+``N = ORIENTATIONS`` orientations, smoothed across the orientation. Each
+response is a steered combination of three basis responses, written below
+with ``p(dx, dy)`` short for ``p(xc+dx, yc+dy)`` and the weights
+``w(-1) = 1``, ``w(0) = 2``, ``w(1) = 1``.
+
+High band::
+
+    Hxx = sum over d in {-1,0,1} of w(d) * (2*p(0,d) - p(-1,d) - p(1,d))
+    Hyy = sum over d in {-1,0,1} of w(d) * (2*p(d,0) - p(d,-1) - p(d,1))
+    Hxy = 2 * (p(1,1) + p(-1,-1) - p(1,-1) - p(-1,1))
+
+Mid band::
+
+    Mxx = sum over d in {-1,0,1} of w(d) * (2*p(0,d) - p(-2,d) - p(2,d))
+    Myy = sum over d in {-1,0,1} of w(d) * (2*p(d,0) - p(d,-2) - p(d,2))
+    Mxy = 2 * (p(2,2) + p(-2,-2) - p(2,-2) - p(-2,2))
+
+The response of orientation ``o`` is ``R = A*Xxx + C*Xyy - B*Xxy`` in each
+band, with the integer coefficients of the table below. They are
+``A = round(8 cos^2 t)``, ``B = round(8 sin t cos t)`` and
+``C = round(8 sin^2 t)`` at ``t = o * 180 / N`` degrees, rounded half away
+from zero.
+
+=== ====================================================================
+N   (A, B, C) for o = 0, 1, ... N-1
+=== ====================================================================
+2   (8,0,0) (0,0,8)
+3   (8,0,0) (2,3,6) (2,-3,6)
+4   (8,0,0) (4,4,4) (0,0,8) (4,-4,4)
+5   (8,0,0) (5,4,3) (1,2,7) (1,-2,7) (5,-4,3)
+6   (8,0,0) (6,3,2) (2,3,6) (0,0,8) (2,-3,6) (6,-3,2)
+=== ====================================================================
+
+The high-band taps are the nine offsets with ``|dx|, |dy| <= 1``. The
+mid-band taps are ``(0,0)``, ``(+-2, d)`` and ``(d, +-2)`` for ``d`` in
+{-1, 0, 1}, and ``(+-2, +-2)``. Every tap of every kernel lies within the
+5 x 5 window for every legal ``N``. ``A + C = 8`` and ``|B| <= 4`` for every
+orientation, so ``|R| <= 8*2040 + 4*1020 = 20,400``.
+
+The energy of a response is ``E = 65535`` when ``|R| >= 8192``, else
+``E = (R*R) >> 10``, which is the square truncated to 16 bits. The tile
+accumulators add ``e = E >> 5`` (0 to 2,047) for each band and orientation.
+
+3.2 Noise and saturation
+------------------------
+
+For each valid centre with value ``c = p(0,0)`` the noise unit forms the
+gradient ``G = |p(1,0) - p(-1,0)| + |p(0,1) - p(0,-1)|``. The centre is a
+low-gradient pixel when ``G < NOISE_GRAD``. Low-gradient pixels add 1 to
+``NLG``, ``c`` to ``SLG`` and ``c*c`` to ``QLG``. A centre with
+``c >= CLIP_HIGH`` adds 1 to ``CHI``, and one with ``c <= CLIP_LOW`` adds 1 to
+``CLO``.
+
+3.3 Tile statistics
+-------------------
+
+The tile accumulators keep, for every tile of the tile row in progress, the
+sums of Section 3.1 and 3.2 over its valid centres, the count ``NPIX`` of its
+valid centres, and the 16 thumbnail sums ``T[k]`` of the centre values of
+each sub-block. The field widths below hold every sum at the largest
+geometry without overflow (a tile of 256 x 144 has 36,864 centres, and a
+sub-block at most 64 x 38 = 2,432).
+
+======== ======= ============================================================
+Field    Bits    Sum over the tile's valid centres
+======== ======= ============================================================
+NPIX     16      1
+NLG      16      1 for each low-gradient pixel
+CHI      16      1 for each clipped-high pixel
+CLO      16      1 for each clipped-low pixel
+SLG      24      centre value of each low-gradient pixel
+QLG      32      square of the centre value of each low-gradient pixel
+T[k]     20      centre value, for sub-block k (0 to 15)
+EH[o]    27      high-band ``e`` of orientation o
+EM[o]    27      mid-band ``e`` of orientation o
+======== ======= ============================================================
+
+The word holds ``440 + 54*N`` bits (548 at N = 2, 656 at 4, 764 at 6) and
+fits the 768 bits of three 64x256 macros at every legal ``N``. The memory
+map gives the packing.
+
+4 Classification
+================
+
+4.1 Tile update
+---------------
+
+When a tile row is complete, the classifier updates each of its 16 tiles in
+order of ``tx``. The update reads the tile's accumulator word, the camera's
+thumbnail reference and history at address ``{ty, tx}``, computes the class
+flags, and writes the new history and reference back. It uses the camera,
+frame number and parameter set of the tile row's own context (Section 6), not
+those of the frame in progress.
+
+4.2 Derived figures
+-------------------
+
+From the accumulator word the classifier forms ``EHS = sum of EH[o]`` and
+``EMS = sum of EM[o]`` (30 bits), the luma sum ``S = sum of T[k]`` (24 bits),
+the thumbnail cells ``t[k] = min(255, T[k] >> THUMB_SHIFT)``, the thumbnail
+change ``D = sum of |t[k] - r[k]|`` against the reference cells ``r[k]``, and
+the low-gradient variance term ``V = NLG*QLG - SLG*SLG`` (48 bits, never
+negative). No division is made. Every ratio is a comparison of products.
+
+4.3 Raw classes
+---------------
+
+The four raw class bits are these, each forced to 0 when its bit of
+``CLASS_ENABLE`` is 0. ``n`` is ``NPIX``.
+
+========= ===== ==============================================================================
+Class     Bit   Raw condition
+========= ===== ==============================================================================
+blockage  0     (S < BLOCK_LUMA*n and EHS < BLOCK_ENERGY*n) or 256*CLO >= CLIP_RATIO*n
+blur      1     EMS >= BLUR_MIN*n and 16*EHS < BLUR_RATIO*EMS
+fog       2     (EMS < FOG_ENERGY*n and S >= FOG_LUMA*n and V < NOISE_VAR*NLG*NLG) or 256*CHI >= CLIP_RATIO*n
+frozen    3     reference valid and D < FROZEN_DIFF
+========= ===== ==============================================================================
+
+With ``NLG = 0`` the variance test is false.
+
+4.4 Persistence filter
+----------------------
+
+Each class of each tile of each camera keeps a 16-bit score ``s`` and a flag
+``f`` in the history. With ``K = PERSIST_SHIFT`` (0 is taken as 1) and raw
+bit ``b``, the update is::
+
+    s' = s - (s >> K) + (b ? (65535 >> K) : 0)
+    f' = f ? (s' >= FLAG_OFF) : (s' >= FLAG_ON)
+
+The score never exceeds 65535. The new thumbnail ``t[k]`` becomes the
+reference, and the reference is marked valid. A tile is flagged in the frame
+when any ``f'`` is 1, and its class set is the four ``f'`` bits.
+
+4.5 Clearing sweep
+------------------
+
+After the core reset the classifier writes zero to every address of its 32
+macros, which takes 256 cycles. Every score, flag and reference starts at 0
+and every reference as not valid. ``pix_ready`` is low during the sweep.
+
+5 Region clustering and reports
+===============================
+
+5.1 Regions
+-----------
+
+A region is a set of flagged tiles of one frame that are joined through
+horizontal and vertical neighbours (4-connected). Its record holds the
+bounding box ``x0, x1, y0, y1`` in tiles, the OR of its tiles' class sets and
+its tile count. Clustering receives the flagged tiles row by row. A region
+closes when the next tile row has no flagged tile directly below one of its
+tiles in the last row, or when the frame ends. A closed region can never be
+joined again, so it is sent at once.
+
+Regions that close after the same row are sent in ascending order of the
+leftmost column that they hold in that row.
+
+5.2 The 16-region limit
+-----------------------
+
+At most 16 region words are sent for a frame, and every flagged tile lies in
+a reported region. The first 15 regions to close are sent as they close, with
+indexes 0 to 14. Every later region is merged into one record with index 15,
+holding the union of the bounding boxes, the OR of the class sets and the sum
+of the tile counts. That record is sent at the end of the frame, just ahead
+of the summary word, and is marked merged when it holds more than one
+region. The summary word carries an overflow flag when more than 16 regions
+were found.
+
+A row of 16 tiles holds at most 8 separate runs, so at most 8 regions are
+open after any row. Clustering keeps a table of 8 open regions and the run
+labels of the last row.
+
+5.3 End of frame
+----------------
+
+A frame ends after its last tile row has been classified, or when the frame
+is aborted (Section 6.3). Clustering then closes every open region, sends
+the merged record if there is one, and sends the frame's summary word. The
+summary counts the region words sent, the regions found (saturating at 255)
+and the flagged tiles, and carries the error, overflow and loss flags.
+
+5.4 Report queue
+----------------
+
+The report queue holds 34 words, two frames of 16 region words and a summary
+each. Neither clustering nor the pixel stream ever waits for ``rpt_ready``.
+A region word is queued only when at least two entries are free, so that one
+entry stays for the summary. A summary word is queued when at least one entry
+is free. A word that is not queued is dropped, the frame's summary records
+the loss, and the sticky status bit ``LOSS`` is set. A dropped summary is
+recorded by ``LOSS`` alone.
+
+6 Contexts and frame handling
+=============================
+
+6.1 Tile-row buffers
+--------------------
+
+The accumulators keep two tile-row buffers. The accumulation side writes one
+while the classifier reads the other, and the two swap when a tile row is
+complete. Each buffer carries a context that is captured when its tile row
+starts: camera, frame number, parameter set and error. The error bit is kept
+up to date until the swap. The classifier and clustering take every tag and
+threshold from the context of the buffer that they read, so the last tile
+row of a frame is classified under its own frame although the next frame has
+already started.
+
+The classifier needs at most 16 x 16 = 256 cycles for a buffer (16 updates
+of 8 cycles, each waiting at most 8 cycles for a free accumulator cycle).
+The shortest tile row lasts ``TH*W/4 >= 4*128 = 512`` cycles, so a buffer is
+always free again before it is needed.
+
+6.2 Frame number
+----------------
+
+Each camera has an 8-bit frame counter, cleared by the core reset. A frame
+takes the counter of its camera at its start of frame, and the counter then
+increments. Aborted frames count.
+
+6.3 Malformed frames
+--------------------
+
+A frame starts at an accepted group with ``pix_sof`` and normally ends at its
+``H*W/4``-th group, which must carry ``pix_eol`` and ``pix_eof``. The checks
+below run on every accepted group of a frame in progress.
+
+======================================================= ====================================
+Event                                                   Outcome
+======================================================= ====================================
+``pix_sof`` before the frame's last group               frame aborted; a new frame starts
+``pix_eol`` on a group that is not the last of its line  frame aborted
+last group of a line without ``pix_eol``                frame aborted
+``pix_eof`` before the frame's last group               frame aborted
+``pix_cam`` differs from the frame's camera             frame aborted
+last group of the frame without ``pix_eof``             frame ends normally, error flag set
+group with no frame in progress and no ``pix_sof``      group dropped, status ``STRAY``
+======================================================= ====================================
+
+An aborted frame's completed tile rows have been classified already. Its
+partial tile row is discarded and no history of it changes. Clustering
+receives an end-of-frame event, ordered behind the last completed tile row,
+which closes the open regions and sends a summary with the error flag set.
+Groups after an abort are dropped without further events until the next
+``pix_sof``. A ``pix_sof`` that aborts a frame starts the next one with the
+same group.
+
+7 Parameter sets
+================
+
+Software writes thresholds and geometry into staging registers, which have
+no effect until the commit register is written. The core keeps three shadow
+sets. A commit copies the staging registers into the pending set, which is
+the set that neither the frame in progress nor either tile-row buffer's
+context uses. A further commit before the next start of frame overwrites the
+same pending set. The first start of frame after the copy makes the pending
+set the active one, and the frame and all its tile rows use it. The status
+bit ``COMMIT_TAKEN`` is raised then, and ``COMMIT_PENDING`` reads 1 from the
+commit until that start of frame.
+
+Three sets are needed because the last tile row of a frame is still
+classified under its set after the next frame has taken another one. A
+commit in that time must not overwrite either of them.
+
+The copy is made at the second ``clk`` edge after the ``axi_clk`` edge that
+accepts the commit's write. A start of frame accepted at that edge or
+earlier does not take it, and one accepted later does. A commit while the
+core is in reset is ignored.
+
+8 Clocks and resets
+===================
+
+8.1 Clocks
+----------
+
+``clk`` clocks the whole core. ``axi_clk`` clocks the register block. It is
+``clk`` divided by two in the chip's clock controller, with rising edges on
+every second rising edge of ``clk``, so both clocks enter as ports from one
+root. The crossings between the two domains are synchronous timed paths with
+no synchronizer, and each crossing event is seen exactly once.
+
+* A core event bound for the register block is held for two ``clk`` cycles,
+  so exactly one ``axi_clk`` edge samples it.
+* A commit reaches the core as a toggle, which the core turns into a single
+  pulse. While the register block is in reset the core follows the toggle
+  without acting on it.
+* A sticky status bit that is set and cleared in the same cycle stays set.
+
+8.2 Resets
+----------
+
+Both resets are active low and synchronous to their own clock. The table
+below gives what each reset does alone and its minimum length.
+
+============= ================ ========================================================================
+Reset         Minimum length   Effect
+============= ================ ========================================================================
+``rst_n``     2 ``clk`` cycles the whole core: stream, line store, buffers, classifier, clustering,
+                               report queue, shadow sets (to the register reset values), frame counters;
+                               then the clearing sweep
+``axi_rst_n`` 2 ``axi_clk``    the register block: staging registers, status, interrupt enable,
+              cycles           AXI4-Lite handshake state; the core and its shadow sets keep running
+============= ================ ========================================================================
+
+The core registers ``rst_n`` once for fan-out, so the core logic enters reset
+one edge after the port and leaves it one edge after the port. Two cycles
+cover that register and make sure that an ``axi_clk`` edge sees the core in
+reset. The register block uses ``axi_rst_n`` as sampled.
+
+No port accepts a transfer while the logic behind it is in reset.
+``pix_ready`` and ``rpt_valid`` are 0 from the first ``clk`` edge that
+samples ``rst_n`` low. The AXI4-Lite ready and valid outputs and ``irq`` are
+0 from the first ``axi_clk`` edge that samples ``axi_rst_n`` low. As the
+AXI4-Lite and stream rules require, a source keeps its valid inputs low
+while the reset behind the port is low.
+
+After the core reset ``pix_ready`` stays 0 for the register stage and the
+sweep. Counting the first ``clk`` edge that samples ``rst_n`` high as edge 1,
+``pix_ready`` is 0 after every edge up to edge 258 and is driven to 1 by edge
+259, so the first group can be accepted at edge 260. After the register block's reset the AXI4-Lite ready outputs
+are 1 from the first cycle after the edge that samples ``axi_rst_n`` high.
+
+9 Pipeline
+==========
+
+9.1 Line store and window
+-------------------------
+
+The line store keeps the four previous lines in four slots of two banks
+each, one ``fakeram_256x64`` macro per slot and bank. A macro word holds
+eight pixels of one line. Columns ``8k`` to ``8k+7`` of the line in slot
+``s`` lie in macro ``2s + (k mod 2)`` at address ``k >> 1``, so 256 addresses
+of two banks hold 4,096 pixels. Every second cycle of a line the four slots
+are read at once, giving one 256-bit word of four lines. The line that
+arrives overwrites the slot of line ``y-4`` two groups behind the read of the
+same columns, and always in the other bank, so that no macro is read and
+written in one cycle. Read data, bank select included, is registered in the
+cycle in which the macros drive it.
+
+The window unit forms a 5 x 8 pixel window from the registered word, the
+held previous group and the arriving group, and gives each lane its 5 x 5
+window. Each orientation group takes its own registered copy of the window
+one cycle later, because the read word fans out across the whole filter
+bank.
+
+9.2 Filter bank, noise and accumulation
+---------------------------------------
+
+The filter bank is pipelined for 714 ps: basis sums, steering, magnitude,
+square and truncation each take their own register stage. Every pipeline
+register that holds data without a reset is qualified by a valid bit that
+is reset, so power-up contents never reach a sum.
+
+Within a line, the four lanes' contributions are added into per-tile-column
+partial sums in registers, one set for each of the two tile columns that a
+group can touch. When the centres leave a tile column, its partial sums are
+added into the tile's accumulator word by a read-modify-write of the three
+64x256 macros at ``{buffer, tx}``. The first line of a tile row writes the
+partial sums instead of adding them. A read-modify-write takes three cycles,
+and tile columns are at least eight groups apart, so at least five cycles in
+every eight leave the accumulator macros free.
+
+9.3 Tile update
+---------------
+
+A tile update runs from the read of its accumulator word to the write-back of
+its history word. The cycle plan below takes 8 cycles, counting both the
+read and the write cycle, against a bound of 10.
+
+===== ==============================================================================
+Cycle Action
+===== ==============================================================================
+0     read issued to the three accumulator macros, and to the thumbnail pair and the
+      history pair of the context's camera
+1     read data selected and registered
+2-6   derived figures, products, raw classes, persistence filter
+7     history and new reference written; flags passed to clustering
+===== ==============================================================================
+
+The accumulator macros are shared with the read-modify-write of the
+accumulation side, which has priority because the pixel stream never stalls.
+The classifier issues its read only in a cycle that the accumulation side
+leaves free, so the update itself never meets contention. Updates of one
+buffer are made one after another, because an update writes the same
+thumbnail and history pair that the next one reads.
+
+10 Memories
+===========
+
+The arrays are built on the 256x64 shape, which replaces the withdrawn
+256x128 shape. The memory map gives every macro, its address and bank select,
+and the bit packing. The table below summarizes it.
+
+=================== ====================== =========================================
+Group               Macros                 Word address
+=================== ====================== =========================================
+line store          8 x ``fakeram_256x64`` column/16, bank bit 0 of column/8
+thumbnail reference 16 x ``fakeram_256x64`` ``{ty, tx}``, pair 2c and 2c+1 for camera c
+history             16 x ``fakeram_256x64`` ``{ty, tx}``, as the thumbnail reference
+tile accumulators   3 x ``fakeram7_64x256`` ``{buffer, tx}``
+=================== ====================== =========================================
+
+Each macro stands behind a wrapper (``iqd_sram_256x64``, ``iqd_sram_64x256``),
+and each group's clock comes from a clock gate behind ``iqd_clock_gate``.
+The kit set-up builds a run-time copy of the platform without any view of
+the withdrawn shape.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a rectangle of about 3:2 whose core gives 66% utilization,
+counting standard cells and macros. The macros take 40 x 16.72 x 42.0 plus
+3 x 33.25 x 46.8 = 32,758 um2. The outline is fixed at RTL freeze from the
+synthesized area, and the derivation is recorded with the run that fixed it.
+
+11.2 Macro columns
+------------------
+
+The data flow runs west to east, and the macros stand in columns of four
+(168 um high) in orientations R0 or MX (pins west) and MY or R180 (pins
+east) only, because their pins all lie on one edge on M4. Each column faces
+its pins to the logic that uses them, and two columns share a pin channel
+where they face each other. Signals cross the macros on M5 to M7.
+
+=========================== ===============================================
+Column, west to east        Pins face
+=========================== ===============================================
+line store slots 0 and 1    east, into the window channel
+window channel              line-store control, read register, window
+line store slots 2 and 3    west, into the window channel
+filter bank region          filter bank, noise, window copies
+tile accumulators           east, into channel C0
+C0                          accumulation read-modify-write
+thumbnails, cameras 0 to 3  west and east, around channel C1
+thumbnails, cameras 4 to 7  west and east
+C2                          classifier
+histories, cameras 0 to 3   west and east, around channel C3
+histories, cameras 4 to 7   west and east
+east channel                clustering, report queue, register block
+=========================== ===============================================
+
+The filter bank and noise unit do not fit their column alone, so their
+region extends into the strips above and below the macros from the second
+line-store column to C0. The classifier, clustering, register block and
+report queue use the strips near the east edge. The pixel pins sit at the
+middle of the west edge and cross the first line-store column on M6. The
+reports, AXI4-Lite and interrupt leave on the east edge.
+
+Rows are cut 2 um from each macro, which leaves row segments shorter than
+14 um in every pin channel. The floorplan script places a tap in each of
+them, because the stock tap step leaves them bare and every cell must lie
+within 30 um of a tap.
+
+12 Clock tree, power and scan
+=============================
+
+12.1 Clock trees
+----------------
+
+Each clock has its own tree from its port, and both trees are built to one
+insertion target at SS and FF, because the crossings between them are timed
+within one core period. Crossings into the register block start from core
+registers placed near it. The SRAM clock pins come from per-group clock
+gates hung on the tree about 60 ps ahead of the mean register arrival,
+because the macros need 50 ps of hold at every input and their read paths
+gain the same margin. Register groups with a common enable are clock-gated.
+Every gate's enable includes its domain's reset, and the registers that form
+an enable run on the ungated clock, because a synchronous reset reaches
+nothing behind a closed gate. The clock gates' test enable is ``scan_en``.
+
+12.2 Read-cycle budget
+----------------------
+
+The read cycle is the tightest fixed-latency path. Its budget at SS is given
+below. The SRAM view is typical only, so its delay carries a 10% derate.
+
+======================================== ======
+Item                                     ps
+======================================== ======
+period                                   714
+setup uncertainty                        -20
+SRAM clock to output (218 + 10%)         -240
+flop setup and OCV on the clock paths    -60
+earlier SRAM clock                       +60
+left for bank select and wire            454
+======================================== ======
+
+12.3 Power grid
+---------------
+
+The grid uses the M1 rails, M2, and the macros' M4 pins, joined by straps up
+to a mesh on M8 and M9. The block is fed at the M9 straps from the chip's
+bumps, one VDD and one VSS bump every 50 um in each direction with a 16 um
+pad, and the IR analysis takes as sources the points where the straps cross
+under each pad. Static drop stays within 2% of the supply on each rail.
+
+Each SRAM is taken at 1.5 mW while it is accessed. The Liberty view gives
+1.345 pJ for each rising and each falling clock edge at the macro's clock
+pin, so a macro that is clocked in every cycle at 1.4 GHz draws
+2 x 1.345 pJ x 1.4 GHz = 3.8 mW, above the 1.5 mW figure. The clock gate of
+each group stops the macro clock in idle cycles, and the workload's access
+rates give each group's share of clocked cycles.
+
+12.4 Scan
+---------
+
+Every register is a scan flop (ASAP7 ``SDFH``, inverting output) with a
+synchronous reset. Sixteen chains are stitched by placement, from
+``scan_in`` on the west edge to ``scan_out`` on the east edge, and no chain
+mixes the two clock domains. In shift mode both clock ports run at 100 MHz
+from the tester, and ``scan_en`` opens every clock gate.
+
+13 Verification
+===============
+
+The reference model follows this document and predicts every report word
+from the pixels, the register writes and the ``rpt_ready`` pattern. The
+self-checking testbench compares every report word with it. The workload
+run streams frames of several cameras back to back with ``pix_valid`` and
+``rpt_ready`` held high, and prints two figures. ``groups_per_kcycle`` is
+the number of groups accepted per 1,000 cycles over the measuring window,
+at least 1,000. ``tile_update_cycles`` is the longest tile update seen,
+from the accumulator read to the history write of one tile, counting both
+cycles, taken from the SRAM models' record of accesses, at most 10.
