@@ -27,21 +27,21 @@ the clocking.
 
 The main figures are these.
 
-============================== ===================================
-Item                           Value
-============================== ===================================
-Core clock ``clk``             1.4 GHz (714 ps) at SS, 0.63 V, 100 C
-AXI4-Lite clock ``axi_clk``    700 MHz, ``clk`` divided by two
-Throughput                     one group of four pixels per cycle
-Line length                    512 to 4,096 pixels, multiple of 64
-Frame height                   64 to 2,304 lines, multiple of 16
-Tile grid                      16 x 16 tiles per frame
-Cameras                        8 (3-bit tag)
-Reports per frame              at most 16 regions and one summary
-Tile update                    8 cycles, bound 10
+=============================== ================================================
+Item                            Value
+=============================== ================================================
+Core clock ``clk``              1.4 GHz (714 ps) at SS, 0.63 V, 100 C
+AXI4-Lite clock ``axi_clk``     700 MHz, ``clk`` divided by two
+Throughput                      one group of four pixels per cycle
+Line length                     512 to 4,096 pixels, multiple of 64
+Frame height                    64 to 2,304 lines, multiple of 16
+Tile grid                       16 x 16 tiles per frame
+Cameras                         8 (3-bit tag)
+Reports per frame               at most 16 regions and one summary
+Tile update                     8 cycles, bound 10
 Orientations (``ORIENTATIONS``) 4, legal 2 to 6
-SRAM macros                    40 x ``fakeram_256x64``, 3 x ``fakeram7_64x256``
-============================== ===================================
+SRAM macros                     40 x ``fakeram_256x64``, 3 x ``fakeram7_64x256``
+=============================== ================================================
 
 Eight 8 MP cameras at 30 frames/s give 2.0 Gpixel/s, or 498 M groups/s,
 which is 36% of the group rate at 1.4 GHz. ISP bursts at twice that rate
@@ -128,15 +128,15 @@ band, with the integer coefficients of the table below. They are
 ``C = round(8 sin^2 t)`` at ``t = o * 180 / N`` degrees, rounded half away
 from zero.
 
-=== ====================================================================
+=== =================================================
 N   (A, B, C) for o = 0, 1, ... N-1
-=== ====================================================================
+=== =================================================
 2   (8,0,0) (0,0,8)
 3   (8,0,0) (2,3,6) (2,-3,6)
 4   (8,0,0) (4,4,4) (0,0,8) (4,-4,4)
 5   (8,0,0) (5,4,3) (1,2,7) (1,-2,7) (5,-4,3)
 6   (8,0,0) (6,3,2) (2,3,6) (0,0,8) (2,-3,6) (6,-3,2)
-=== ====================================================================
+=== =================================================
 
 The high-band taps are the nine offsets with ``|dx|, |dy| <= 1``. The
 mid-band taps are ``(0,0)``, ``(+-2, d)`` and ``(d, +-2)`` for ``d`` in
@@ -168,9 +168,9 @@ each sub-block. The field widths below hold every sum at the largest
 geometry without overflow (a tile of 256 x 144 has 36,864 centres, and a
 sub-block at most 64 x 38 = 2,432).
 
-======== ======= ============================================================
+======== ======= =====================================================
 Field    Bits    Sum over the tile's valid centres
-======== ======= ============================================================
+======== ======= =====================================================
 NPIX     16      1
 NLG      16      1 for each low-gradient pixel
 CHI      16      1 for each clipped-high pixel
@@ -180,7 +180,7 @@ QLG      32      square of the centre value of each low-gradient pixel
 T[k]     20      centre value, for sub-block k (0 to 15)
 EH[o]    27      high-band ``e`` of orientation o
 EM[o]    27      mid-band ``e`` of orientation o
-======== ======= ============================================================
+======== ======= =====================================================
 
 The word holds ``440 + 54*N`` bits (548 at N = 2, 656 at 4, 764 at 6) and
 fits the 768 bits of three 64x256 macros at every legal ``N``. The memory
@@ -215,14 +215,14 @@ negative). No division is made. Every ratio is a comparison of products.
 The four raw class bits are these, each forced to 0 when its bit of
 ``CLASS_ENABLE`` is 0. ``n`` is ``NPIX``.
 
-========= ===== ==============================================================================
+========= ===== =============================================================================================
 Class     Bit   Raw condition
-========= ===== ==============================================================================
+========= ===== =============================================================================================
 blockage  0     (S < BLOCK_LUMA*n and EHS < BLOCK_ENERGY*n) or 256*CLO >= CLIP_RATIO*n
 blur      1     EMS >= BLUR_MIN*n and 16*EHS < BLUR_RATIO*EMS
 fog       2     (EMS < FOG_ENERGY*n and S >= FOG_LUMA*n and V < NOISE_VAR*NLG*NLG) or 256*CHI >= CLIP_RATIO*n
 frozen    3     reference valid and D < FROZEN_DIFF
-========= ===== ==============================================================================
+========= ===== =============================================================================================
 
 With ``NLG = 0`` the variance test is false.
 
@@ -334,17 +334,17 @@ A frame starts at an accepted group with ``pix_sof`` and normally ends at its
 ``H*W/4``-th group, which must carry ``pix_eol`` and ``pix_eof``. The checks
 below run on every accepted group of a frame in progress.
 
-======================================================= ====================================
-Event                                                   Outcome
-======================================================= ====================================
-``pix_sof`` before the frame's last group               frame aborted; a new frame starts
+======================================================== ===================================
+Event                                                    Outcome
+======================================================== ===================================
+``pix_sof`` before the frame's last group                frame aborted; a new frame starts
 ``pix_eol`` on a group that is not the last of its line  frame aborted
-last group of a line without ``pix_eol``                frame aborted
-``pix_eof`` before the frame's last group               frame aborted
-``pix_cam`` differs from the frame's camera             frame aborted
-last group of the frame without ``pix_eof``             frame ends normally, error flag set
-group with no frame in progress and no ``pix_sof``      group dropped, status ``STRAY``
-======================================================= ====================================
+last group of a line without ``pix_eol``                 frame aborted
+``pix_eof`` before the frame's last group                frame aborted
+``pix_cam`` differs from the frame's camera              frame aborted
+last group of the frame without ``pix_eof``              frame ends normally, error flag set
+group with no frame in progress and no ``pix_sof``       group dropped, status ``STRAY``
+======================================================== ===================================
 
 An aborted frame's completed tile rows have been classified already. Its
 partial tile row is discarded and no history of it changes. Clustering
@@ -401,15 +401,16 @@ no synchronizer, and each crossing event is seen exactly once.
 Both resets are active low and synchronous to their own clock. The table
 below gives what each reset does alone and its minimum length.
 
-============= ================ ========================================================================
-Reset         Minimum length   Effect
-============= ================ ========================================================================
-``rst_n``     2 ``clk`` cycles the whole core: stream, line store, buffers, classifier, clustering,
-                               report queue, shadow sets (to the register reset values), frame counters;
-                               then the clearing sweep
-``axi_rst_n`` 2 ``axi_clk``    the register block: staging registers, status, interrupt enable,
-              cycles           AXI4-Lite handshake state; the core and its shadow sets keep running
-============= ================ ========================================================================
+=============== ================== ===============================================================
+Reset           Minimum length     Effect
+=============== ================== ===============================================================
+``rst_n``       2 ``clk`` cycles   the whole core (stream, line store, buffers, classifier,
+                                   clustering, report queue, frame counters), the shadow sets to
+                                   the register reset values, then the clearing sweep
+``axi_rst_n``   2 ``axi_clk``      the register block (staging registers, status, interrupt enable,
+                cycles             AXI4-Lite handshake state); the core and its shadow sets keep
+                                   running
+=============== ================== ===============================================================
 
 The core registers ``rst_n`` once for fan-out, so the core logic enters reset
 one edge after the port and leaves it one edge after the port. Two cycles
@@ -500,14 +501,14 @@ The arrays are built on the 256x64 shape, which replaces the withdrawn
 256x128 shape. The memory map gives every macro, its address and bank select,
 and the bit packing. The table below summarizes it.
 
-=================== ====================== =========================================
-Group               Macros                 Word address
-=================== ====================== =========================================
-line store          8 x ``fakeram_256x64`` column/16, bank bit 0 of column/8
+=================== ======================= ===========================================
+Group               Macros                  Word address
+=================== ======================= ===========================================
+line store          8 x ``fakeram_256x64``  column/16, bank bit 0 of column/8
 thumbnail reference 16 x ``fakeram_256x64`` ``{ty, tx}``, pair 2c and 2c+1 for camera c
 history             16 x ``fakeram_256x64`` ``{ty, tx}``, as the thumbnail reference
 tile accumulators   3 x ``fakeram7_64x256`` ``{buffer, tx}``
-=================== ====================== =========================================
+=================== ======================= ===========================================
 
 Each macro stands behind a wrapper (``iqd_sram_256x64``, ``iqd_sram_64x256``),
 and each group's clock comes from a clock gate behind ``iqd_clock_gate``.
@@ -534,9 +535,9 @@ east) only, because their pins all lie on one edge on M4. Each column faces
 its pins to the logic that uses them, and two columns share a pin channel
 where they face each other. Signals cross the macros on M5 to M7.
 
-=========================== ===============================================
+=========================== =========================================
 Column, west to east        Pins face
-=========================== ===============================================
+=========================== =========================================
 line store slots 0 and 1    east, into the window channel
 window channel              line-store control, read register, window
 line store slots 2 and 3    west, into the window channel
@@ -549,7 +550,7 @@ C2                          classifier
 histories, cameras 0 to 3   west and east, around channel C3
 histories, cameras 4 to 7   west and east
 east channel                clustering, report queue, register block
-=========================== ===============================================
+=========================== =========================================
 
 The filter bank and noise unit do not fit their column alone, so their
 region extends into the strips above and below the macros from the second
@@ -586,16 +587,16 @@ nothing behind a closed gate. The clock gates' test enable is ``scan_en``.
 The read cycle is the tightest fixed-latency path. Its budget at SS is given
 below. The SRAM view is typical only, so its delay carries a 10% derate.
 
-======================================== ======
+======================================== ====
 Item                                     ps
-======================================== ======
+======================================== ====
 period                                   714
 setup uncertainty                        -20
 SRAM clock to output (218 + 10%)         -240
 flop setup and OCV on the clock paths    -60
 earlier SRAM clock                       +60
 left for bank select and wire            454
-======================================== ======
+======================================== ====
 
 12.3 Power grid
 ---------------

@@ -1,0 +1,123 @@
+.. ============================================================================
+.. design_review.rst     findings against the plan and their tests
+.. ============================================================================
+
+==========================
+LIEKSA-IQD design review
+==========================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. The
+plan was corrected for every finding. The table gives each failing case, its
+severity, the fix, and the bench run (``test=NAME``) or layout run that
+covers it. Runs that do not exist yet are marked planned.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back frames of two cameras: tile row 15 of the first is classified after the next start of frame, under the second camera and the new thresholds. An early start of frame lets row 0 overwrite a buffer still being classified.
+     - serious
+     - Each tile-row buffer carries its own context, the parameter sets are kept apart (three sets), and the buffers swap per completed tile row.
+     - ``test=back_to_back``
+   * - R2
+     - A 45-degree mid-band difference smoothed across the orientation needs taps three pixels from the centre.
+     - serious
+     - Steered kernels whose taps all lie in the 5 x 5 window, listed in the specification for N = 2 to 6.
+     - ``test=impulse``, and the model's assertion on the offsets
+   * - R3
+     - 16 final regions need 17 to 23 table entries during the frame.
+     - serious
+     - Regions are sent as they close, the open table has 8 entries, and the limit applies to sent regions.
+     - ``test=regions``
+   * - R4
+     - A one-cycle core event between ``axi_clk`` edges is lost, and a one-cycle AXI command acts twice in the core.
+     - serious
+     - Events are held two core cycles, commits cross as toggles, and set wins over clear.
+     - ``test=status``
+   * - R5
+     - Registers behind a closed clock gate miss the synchronous reset, so ``irq`` powers up random.
+     - serious
+     - Gate enables include the reset, enable registers run on the ungated clock, and the resets have minimum lengths.
+     - ``test=resets``; four-state run and gate simulation (planned)
+   * - R6
+     - One source point a bump gives 2.7% of static drop.
+     - serious
+     - Each bump is modelled as the strap crossings under its 16 um pad, and the straps are sized from the workload power.
+     - sign-off ``ir`` on the first routed layout (planned)
+   * - R7
+     - Pin-channel rows under 14 um get no taps.
+     - serious
+     - The floorplan script places a tap in every short row segment.
+     - ``signoff run --early`` and the floorplan check
+   * - R8
+     - The filter bank overfills its column.
+     - serious
+     - Its region extends into the strips above and below the macros, with densities restated from the synthesized area.
+     - placement density and global route (planned)
+   * - R9
+     - The accumulator fields do not fit one group a macro.
+     - minor
+     - One 768-bit word over three macros, with an elaboration check at every legal N.
+     - elaboration at N = 2, 4 and 6; ``test=wide_frames``
+   * - R10
+     - Long report back-pressure has no defined outcome.
+     - minor
+     - A 34-word queue drops the newest words, the summary and a sticky bit record the loss, and nothing waits.
+     - ``test=backpressure``
+   * - R11
+     - A commit of geometry is not atomic.
+     - minor
+     - Staging registers, a commit register and a pending status bit.
+     - ``test=commit``
+   * - R12
+     - Separate clock trees eat the crossing window.
+     - minor
+     - Both trees are built to one insertion target.
+     - clock latency at SS and FF after the tree (planned)
+   * - R13
+     - The accumulator column is narrower than its macro.
+     - minor
+     - The column is widened to the macro.
+     - floorplan check and sign-off ``macros``
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave three more cases.
+Each was settled in the specification and the reference model before the
+RTL was written.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 16 single tiles close first, and a blockage of half the image that closes last is only counted.
+     - serious
+     - The first 15 regions are sent as they close, and later ones merge into a 16th record sent before the summary.
+     - ``test=regions``
+   * - S2
+     - A frame truncated inside a tile row leaves its open regions to the next camera's frame, which gets no summary.
+     - serious
+     - An abort sends clustering an end-of-frame event behind the last completed row, and the context's error bit is kept until the swap.
+     - ``test=malformed``
+   * - S3
+     - A second commit, or one during the last tile row of a frame, overwrites a set still in use.
+     - serious
+     - Three shadow sets, and a commit goes to the set that neither the frame in progress nor either buffer uses.
+     - ``test=commit``
