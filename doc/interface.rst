@@ -177,7 +177,7 @@ Offset Name           Type  Fields                                              
 0x008  STATUS         W1C   6:0 sticky events, see 4.3; 16 CORE_READY (RO);          0
                             17 COMMIT_PENDING (RO)
 0x00C  IRQ_ENABLE     RW    6:0 one enable for each event bit                        0
-0x010  COMMIT         WO    0 write 1 to commit the staging registers; reads 0       0
+0x010  COMMIT         WO    0 write 1 (byte 0 enabled) to commit; reads 0           0
 0x020  GEOMETRY       S     6:0 W in units of 64 pixels; 23:16 H in units of 16      0x0087_003C
                             lines
 0x024  CLASS_ENABLE   S     3:0 enable of each class                                 0xF

@@ -261,8 +261,11 @@ closes when the next tile row has no flagged tile directly below one of its
 tiles in the last row, or when the frame ends. A closed region can never be
 joined again, so it is sent at once.
 
-Regions that close after the same row are sent in ascending order of the
-leftmost column that they hold in that row.
+Regions that a row closes all have their last tile in the row before it,
+and they are sent in ascending order of the leftmost column that they hold
+there. At the end of a frame, the regions that the last row closes are sent
+first, and then the regions still open, in ascending order of the leftmost
+column that they hold in the last row.
 
 5.2 The 16-region limit
 -----------------------
@@ -332,7 +335,8 @@ increments. Aborted frames count.
 
 A frame starts at an accepted group with ``pix_sof`` and normally ends at its
 ``H*W/4``-th group, which must carry ``pix_eol`` and ``pix_eof``. The checks
-below run on every accepted group of a frame in progress.
+below run on every accepted group of a frame in progress, the group that
+carries ``pix_sof`` included.
 
 ======================================================== ===================================
 Event                                                    Outcome
@@ -351,7 +355,8 @@ partial tile row is discarded and no history of it changes. Clustering
 receives an end-of-frame event, ordered behind the last completed tile row,
 which closes the open regions and sends a summary with the error flag set.
 Groups after an abort are dropped without further events until the next
-``pix_sof``. A ``pix_sof`` that aborts a frame starts the next one with the
+``pix_sof``. After a frame that ended at its last group, and after the core
+reset, a group without ``pix_sof`` is a stray group. A ``pix_sof`` that aborts a frame starts the next one with the
 same group.
 
 7 Parameter sets
