@@ -139,8 +139,8 @@ N   (A, B, C) for o = 0, 1, ... N-1
 === =================================================
 
 The high-band taps are the nine offsets with ``|dx|, |dy| <= 1``. The
-mid-band taps are ``(0,0)``, ``(+-2, d)`` and ``(d, +-2)`` for ``d`` in
-{-1, 0, 1}, and ``(+-2, +-2)``. Every tap of every kernel lies within the
+mid-band taps are ``(0, d)``, ``(d, 0)``, ``(+-2, d)`` and ``(d, +-2)`` for
+``d`` in {-1, 0, 1}, and ``(+-2, +-2)``. Every tap of every kernel lies within the
 5 x 5 window for every legal ``N``. ``A + C = 8`` and ``|B| <= 4`` for every
 orientation, so ``|R| <= 8*2040 + 4*1020 = 20,400``.
 

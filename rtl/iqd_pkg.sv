@@ -30,8 +30,8 @@ package iqd_pkg;
     return E_LSB + 2 * ES_BITS * orientations;
   endfunction
 
-  function automatic int thumb_lsb(input int cell);
-    return T_LSB + T_BITS * cell;
+  function automatic int thumb_lsb(input int sub_block);
+    return T_LSB + T_BITS * sub_block;
   endfunction
 
   function automatic int eh_lsb(input int orientation);
