@@ -210,7 +210,7 @@ Bit   Name          Raised when
 1     FRAME_ERROR   a summary word with ERROR is produced
 2     REGION        a region word is produced
 3     OVERFLOW      a summary word with OVERFLOW is produced
-4     LOSS          a report word is dropped at the report queue
+4     LOSS          a report word is dropped, or an aborted frame gets no summary
 5     COMMIT_TAKEN  a start of frame makes a committed set active
 6     STRAY         a group arrives with no frame in progress and no ``pix_sof``
 ===== ============= ===============================================================
@@ -242,6 +242,9 @@ classified
 staging write after a commit's response               never changes the committed set
 accumulation and classifier on the accumulator macros accumulation first; the classifier waits for a free cycle
 report queue full                                     newest word dropped; LOSS and the summary record it
+word queued in the cycle the oldest word leaves       sees the occupancy from before that cycle
+frames aborted faster than clustering closes them     beyond two waiting, an aborted frame gets no summary;
+                                                      LOSS records it
 ``pix_sof`` while a frame is in progress              the frame is aborted and the new one starts
 ===================================================== ==========================================================
 

@@ -301,7 +301,8 @@ A region word is queued only when at least two entries are free, so that one
 entry stays for the summary. A summary word is queued when at least one entry
 is free. A word that is not queued is dropped, the frame's summary records
 the loss, and the sticky status bit ``LOSS`` is set. A dropped summary is
-recorded by ``LOSS`` alone.
+recorded by ``LOSS`` alone. A word that arrives in the cycle in which the
+oldest word leaves sees the occupancy from before that cycle.
 
 6 Contexts and frame handling
 =============================
@@ -356,7 +357,13 @@ receives an end-of-frame event, ordered behind the last completed tile row,
 which closes the open regions and sends a summary with the error flag set.
 Groups after an abort are dropped without further events until the next
 ``pix_sof``. After a frame that ended at its last group, and after the core
-reset, a group without ``pix_sof`` is a stray group. A ``pix_sof`` that aborts a frame starts the next one with the
+reset, a group without ``pix_sof`` is a stray group.
+
+Clustering needs up to about 60 cycles to close a frame. At most two
+end-of-frame events of aborted frames can wait for it. A frame aborted while
+two are waiting gets no summary word, and the status bit ``LOSS`` records
+it. This can only happen when frames are aborted within a few groups of each
+other, as with a stuck ``pix_sof``, and the block keeps running through it. A ``pix_sof`` that aborts a frame starts the next one with the
 same group.
 
 7 Parameter sets
