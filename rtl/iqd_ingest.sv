@@ -72,6 +72,7 @@ module iqd_ingest (
   // ==========================================================================
 
   logic            in_frame;
+  logic            in_abort;
   logic            abort_pending;
   logic [2:0]      frame_cam;
   logic [7:0]      frame_number;
@@ -122,12 +123,13 @@ module iqd_ingest (
   assign start  = in_valid & in_sof;
   assign take   = in_valid & !in_sof & in_frame & !group_bad;
   assign drop   = in_valid & !in_sof & in_frame & group_bad;
-  assign stray  = in_valid & !in_sof & !in_frame;
+  assign stray  = in_valid & !in_sof & !in_frame & !in_abort;
   assign finish = take & at_frame_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame      <= 1'b0;
+      in_abort      <= 1'b0;
       abort_pending <= 1'b0;
       ev_stray      <= 1'b0;
     end else begin
@@ -135,8 +137,10 @@ module iqd_ingest (
       ev_stray      <= stray;
       if (start) begin
         in_frame <= !start_bad;
+        in_abort <= start_bad;
       end else if (drop | finish) begin
         in_frame <= 1'b0;
+        in_abort <= drop;
       end
     end
   end
