@@ -388,6 +388,12 @@ accepts the commit's write. A start of frame accepted at that edge or
 earlier does not take it, and one accepted later does. A commit while the
 core is in reset is ignored.
 
+A commit finds no free set only when it meets, at one edge, a start of frame
+that takes a pending set while the previous frame's last tile row is still
+classified. That needs two starts of frame within one tile row's
+classification. The commit is then dropped, and ``COMMIT_PENDING`` stays 1
+until a later commit is taken.
+
 8 Clocks and resets
 ===================
 
