@@ -218,7 +218,8 @@ Bit   Name          Raised when
 ``CORE_READY`` reads 1 when the core is out of reset and its clearing sweep
 is done. ``COMMIT_PENDING`` reads 1 from the write of ``COMMIT`` until a start
 of frame takes the committed set. It reads 0 after the core reset, which
-discards a pending commit. Events that the core raises while the register
+discards a pending commit, and after the register block's reset, which does
+not, so the core may still take a commit that the bit no longer shows. Events that the core raises while the register
 block is in reset are lost.
 
 5 Where requests meet

@@ -386,7 +386,10 @@ commit in that time must not overwrite either of them.
 The copy is made at the second ``clk`` edge after the ``axi_clk`` edge that
 accepts the commit's write. A start of frame accepted at that edge or
 earlier does not take it, and one accepted later does. A commit while the
-core is in reset is ignored.
+core is in reset is ignored. For a commit accepted within two ``clk`` cycles
+of the core logic entering or leaving reset, the order is free, and the
+commit is either taken or ignored. Once its write is accepted, a commit acts
+whatever the register block's reset does afterwards.
 
 A commit finds no free set only when it meets, at one edge, a start of frame
 that takes a pending set while the previous frame's last tile row is still
