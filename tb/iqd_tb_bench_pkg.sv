@@ -1202,6 +1202,16 @@ package iqd_tb_bench_pkg;
       for (int ty = 8; ty < 16; ty++) mark_tiles(frame, ty, 15 - ty, 19 - ty);
       send_frame(frame);
 
+      // Hook: the run of row 3 takes the label of the region above column 3,
+      // then merges a region that reaches further left
+      frame = make_frame(6);
+      mark_tiles(frame, 0, 0, 6);
+      frame.mark_dark(1, 6);
+      frame.mark_dark(2, 3);
+      frame.mark_dark(2, 6);
+      mark_tiles(frame, 3, 3, 6);
+      send_frame(frame);
+
       // Dense random tiles, twice on one camera so that tiles also turn dark to bright
       for (int round = 0; round < 2; round++) begin
         frame = make_frame(4);
@@ -1578,6 +1588,9 @@ package iqd_tb_bench_pkg;
       drain();
       check_status("three sets");
 
+      // A commit written while a start of frame takes the previous one
+      for (int offset = -3; offset <= 3; offset++) commit_race(offset);
+
       // Address and data in either order, and writes to unlisted addresses
       axi_write(ADDR_FROZEN, 32'h0000_0123, 4'hF, 2);
       axi_write(ADDR_FLAG, 32'h1234_5678, 4'hF, -2);
@@ -1612,6 +1625,59 @@ package iqd_tb_bench_pkg;
       drain();
       check_registers("end");
       check_status("commit");
+    endtask
+
+    // The COMMIT_TAKEN of the earlier commit reaches the register block up to
+    // two axi_clk edges after the later commit's write, and must not clear
+    // its COMMIT_PENDING. The start of frame is placed offset edges from the
+    // write, and from offset 3 on it takes the later commit itself. The later
+    // set turns every class off, so a frame on a camera with no history shows
+    // which set it ran under, and a copy that overwrote the set being taken
+    // would show too.
+    task commit_race(int offset);
+      params_t     first;
+      params_t     second;
+      iqd_tb_frame frame;
+      longint      write_edge;
+      bit [31:0]   value;
+      bit          want;
+
+      first               = blockage_params();
+      second              = first;
+      second.class_enable = 0;
+      write_params(first);
+      commit();
+      wait_cycles(6);
+      write_params(second);
+      write_edge = cycle + 40;
+      if ((write_edge % 2) != axi_parity) write_edge++;
+      frame = make_frame(offset + 3);
+      mark_tiles(frame, 12, 10, 12);
+      fork
+        axi_write_at(write_edge, ADDR_COMMIT, 32'h1);
+        begin
+          while (cycle < write_edge + offset - 1) idle_pixels(1);
+          send_frame(frame);
+        end
+      join
+      if (sof_cycles[sof_cycles.size() - 1] != write_edge + offset)
+        fail($sformatf("start of frame placed %0d edges from the commit, not %0d",
+                       sof_cycles[sof_cycles.size() - 1] - write_edge, offset));
+      drain();
+      want = (offset <= 2);
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== want || value[EVENT_COMMIT_TAKEN] !== 1'b1)
+        fail($sformatf("start of frame %0d edges from a commit: STATUS %h", offset, value));
+      check_status($sformatf("commit race at %0d", offset));
+
+      // The later commit is taken by the next start of frame, if not already
+      scenario(SCENARIO_SHORT, cycle + 10);
+      drain();
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b0 || value[EVENT_COMMIT_TAKEN] !== want)
+        fail($sformatf("frame after the commit race at %0d: STATUS %h", offset, value));
+      check_status($sformatf("after the commit race at %0d", offset));
+      active = second;
     endtask
 
     // =========================================================================

@@ -1,0 +1,104 @@
+.. ============================================================================
+.. mutants_baseline.rst     mutant check stopped by its unmutated netlist
+.. ============================================================================
+
+=============================================
+Run record: mutant check on the RTL netlist
+=============================================
+
+1 Result
+========
+
+The mutant check of the sign-off command was run alone on the RTL of the
+testbench commit, with the first version of the bench (``--only mutants``,
+4 cores). It stopped after 48 s, before any mutant was simulated, because
+the bench did not pass on the command's unmutated netlist.
+
+::
+
+    ERROR mutants      0 of 1 items passed, 48 s
+            error run: with no mutant on, run test=status of lieksa_iqd_tb does
+            not pass on the RTL as Yosys reads it: BENCH FAIL: 1 errors, first:
+            s_axi_rdata 00000000, expected 00000008
+
+Three of the eleven runs failed there (``test=status``, ``test=commit`` and
+``test=random +seed=1``), and every error was a register read-back with
+wrong low bits, for example ``FROZEN`` read as ``0x120`` after a write of
+``0x123``, or ``FLAG`` read as ``0xab280020`` for ``0xab280021``. The other
+eight runs passed, and all eleven pass on the RTL in the bench check. No
+mutant table was written, so no mutant has been judged.
+
+2 Reduction
+===========
+
+The command reads the RTL with Yosys, flattens it, and writes the mutant
+netlist after a ``pmuxtree`` step that turns every parallel case into a tree
+of two-input multiplexers. Each variant below was built with the
+testbench and run as ``test=status`` in Verilator with the command's options.
+
+======================================================== ===========
+Netlist                                                  test=status
+======================================================== ===========
+RTL                                                      pass
+command's read and flatten script, written as Verilog    pass
+the same, with ``pmuxtree``                              fail, as above
+the same, with ``pmuxtree``, built with ``-fno-dfg``     fail, other registers
+command's mutant netlist, no mutant selected             fail, as above
+======================================================== ===========
+
+In the failing netlist the staging register holds the written value
+(``frozen_diff`` = 8), and the wrong bit comes from the read multiplexer.
+There, an OR of three address compares was seen at 0 while one of its
+compares was 1, four cycles after the address had settled. A short directed
+bench of the same netlist (writes of the whole parameter set, then reads of
+every register) reads every value right.
+
+3 Cause and fix
+===============
+
+The first reading blamed the simulator's build of the netlist, because a
+gate of the failing netlist held a value that was not the function of its
+inputs, and the wrong bits moved with the simulator's optimisation flags.
+The gate simulation check (``--only gatesim``) then failed every run from
+every start on the synthesized and the final netlist, where every register
+read returned ``0x49514401``, the value at address 0.
+
+The common cause was the bench. Its class drove the block's inputs through
+a virtual interface, and in a flat netlist the simulator did not always
+re-evaluate the gates that read an input written that way, so the read
+multiplexer kept an old address. The RTL hides this, since there the
+address is read inside the process that samples it. The bench top now hands
+every input to the block from a module process at each falling ``clk``
+edge, a quarter period after the class drives it and half a period before
+the block samples it. With that change the failing netlist passes
+``test=status``.
+
+======================================================== ========== =========
+Netlist                                                  Old bench  New bench
+======================================================== ========== =========
+the command's read script with ``pmuxtree``              fail       pass
+======================================================== ========== =========
+
+4 Testbench changes and local mutants
+=====================================
+
+Two control points of the commit path were mutated by hand in a copy of the
+RTL and run through all eleven runs. Neither was caught, so ``test=commit``
+gained a case that places a start of frame from three edges before to three
+edges after a ``COMMIT`` write. The table gives the outcome before and after
+that case.
+
+=========================================================== ========== ==========
+Mutant                                                      Before     After
+=========================================================== ========== ==========
+``iqd_regs``: ``COMMIT_TAKEN`` clears ``COMMIT_PENDING``    survives   caught
+within two edges of a commit write
+``iqd_shadow``: the pending set being taken is not excluded survives   caught
+from the copy at the same edge
+``iqd_report_queue``: a word sees the occupancy after the   survives   survives
+oldest word leaves
+=========================================================== ========== ==========
+
+The report queue mutant needs a summary word to arrive in the exact cycle
+in which the full queue passes a word, which the bench cannot place from the
+ports. It stays unchecked.
