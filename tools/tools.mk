@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------------------
+# tools.mk     command lines of the team's tools
+# ------------------------------------------------------------------------------
+#
+# The Makefile names only the variables below; this file is the one place that
+# names the programs and their options.
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+EQCHECK  ?= eqcheck
+POPPY    ?= poppy
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# SYNTHESIS runs tools/synth.tcl. Inputs come from the environment:
+# KIT_DIR, SYNTH_DIR, SDC_FILE, RTL_FILES, TOP, SYNTH_THREADS.
+SYNTHESIS = $(GATESYN) --run-record $(FLOW)/synth/run.json tools/synth.tcl
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# ROUTER runs one flow/ stage script in a fresh session. FLOW_HOOKS names the
+# folder of settings that only this router takes.
+ROUTER = FLOW_HOOKS=$(abspath tools/hooks) $(LAYPNR) -exit
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# EQ_REFERENCE writes the RTL as the proof's reference, without the scan
+# outputs, which the RTL ties low and the chains drive.
+EQ_REFERENCE = $(GATESYN) ref --names verilog --remove-port scan_out
+
+# EQUIVALENCE runs a job file made from tools/eqcheck.job.
+EQUIVALENCE = $(EQCHECK) --config
+
+# The routed netlist, without the scan outputs, against the RTL. eqcheck
+# refuses paths through links and inputs in its working folder, so the proof
+# runs in the real build folder with its inputs in in/.
+.PHONY: equivalence
+equivalence: $(FLOW)/route.odb
+	mkdir -p $(FLOW)/equivalence
+	proof=$$(readlink -f $(FLOW)/equivalence); kit=$$(readlink -f $(KIT)); \
+	rm -rf $$proof/in && mkdir -p $$proof/in && \
+	EQ_DATABASE=$(ROOT)/$(FLOW)/route.odb EQ_NETLIST=$$proof/in/netlist.v \
+	    $(ROUTER) tools/eq_netlist.tcl > $$proof/netlist.log 2>&1 && \
+	$(EQ_REFERENCE) --top $(TOP) --lib $$(ls $$kit/lib/asap7sc7p5t_SEQ_LVT_SS_*.lib) \
+	    --lib $$kit/lib/fakeram_256x64.lib --lib $$kit/lib/fakeram7_64x256.lib \
+	    --findings $$proof/reference.findings -o $$proof/in/reference.v $(RTL_FILES) \
+	    > $$proof/reference.log 2>&1 && \
+	cp -r $$(readlink -f $(FLOW)/synth/stages) $$proof/in/stages && \
+	libs=$$(ls $$kit/lib/*_SS_*.lib $$kit/lib/fake*.lib | sed "s/.*/'&'/" | paste -sd, -) && \
+	sed -e "s|@LIBERTY@|$$libs|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.job > $$proof/job.yaml && \
+	cd $$proof && $(EQUIVALENCE) job.yaml
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIMULATOR = $(POPPY) sim
