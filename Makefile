@@ -1,0 +1,206 @@
+# ------------------------------------------------------------------------------
+# Makefile     kit, synthesis, layout and checks of lieksa_iqd
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP         := lieksa_iqd
+ROOT        := $(abspath .)
+BUILD       := build
+KIT         := $(BUILD)/kit/asap7
+FLOW        := $(BUILD)/flow
+STAMPS      := $(FLOW)/stamps
+REPORTS     := $(FLOW)/reports
+DESIGN_JSON ?= design.json
+THREADS     ?= 8
+PYTHON      ?= python3
+KLAYOUT     ?= klayout
+SIGNOFF     ?= signoff
+
+SDC_FUNC    := constraints/lieksa_iqd_func.sdc
+SDC_SHIFT   := constraints/lieksa_iqd_shift.sdc
+SIGNOFF_CFG := signoff/$(TOP).toml
+
+include tools/tools.mk
+.DEFAULT_GOAL := final
+
+# RTL file list, as the design description gives it
+RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds a hash of the contents of a stage's inputs and of its command
+# line. Its rule runs every time but rewrites the stamp only when the hash
+# changes, so a stage is redone when an input's content changes, never for a
+# new date alone.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ for input in $(filter-out FORCE,$^); do sha256sum "$$input"; done; \
+	   printf '%s\n' $(call quote,$(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+quote = '$(subst ','\'',$(1))'
+
+.PHONY: FORCE
+FORCE:
+
+FLOW_ENV = FLOW_ROOT=$(ROOT) KIT_DIR=$(ROOT)/$(KIT) FLOW_DIR=$(ROOT)/$(FLOW) \
+           SYNTH_NETLIST=$(ROOT)/$(FLOW)/synth/$(TOP).v SDC_FUNC=$(ROOT)/$(SDC_FUNC) \
+           SDC_SHIFT=$(ROOT)/$(SDC_SHIFT) FLOW_THREADS=$(THREADS)
+
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+              $(wildcard tools/hooks/*.tcl) tools/tools.mk $(KIT)/MANIFEST
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+.PHONY: kit
+kit: $(KIT)/MANIFEST
+
+$(STAMPS)/kit.hash: scripts/kit_setup.sh scripts/check_withdrawn.py FORCE
+	$(call content_stamp,$(FLOW_HOME))
+
+$(KIT)/MANIFEST: $(STAMPS)/kit.hash
+	scripts/kit_setup.sh $(KIT)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(FLOW)/synth/$(TOP).v
+
+$(STAMPS)/synth.hash: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(KIT)/MANIFEST FORCE
+	$(call content_stamp,$(SYNTHESIS) $(RTL_FILES))
+
+$(FLOW)/synth/$(TOP).v: $(STAMPS)/synth.hash
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(FLOW)/synth && mkdir -p $(FLOW)/synth
+	KIT_DIR=$(ROOT)/$(KIT) SYNTH_DIR=$(ROOT)/$(FLOW)/synth SDC_FILE=$(ROOT)/$(SDC_FUNC) \
+	RTL_FILES="$(RTL_FILES)" TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
+	    $(SYNTHESIS) > $(FLOW)/synth/synth.log 2>&1 || { tail -20 $(FLOW)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(FLOW)/synth/synth.log
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own, with a
+# DEF beside it for sign-off and the open tools.
+.PHONY: floorplan place cts route
+floorplan: $(FLOW)/floorplan.odb
+place:     $(FLOW)/place.odb
+cts:       $(FLOW)/cts.odb
+route:     $(FLOW)/route.odb
+
+$(STAMPS)/floorplan.hash: $(FLOW)/synth/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(ROUTER) floorplan)
+$(STAMPS)/place.hash: $(FLOW)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(ROUTER) place)
+$(STAMPS)/cts.hash: $(FLOW)/place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(ROUTER) cts)
+$(STAMPS)/route.hash: $(FLOW)/cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(ROUTER) route)
+$(STAMPS)/final.hash: $(FLOW)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(ROUTER) final)
+
+$(FLOW)/%.odb: $(STAMPS)/%.hash
+	@mkdir -p $(REPORTS)
+	$(FLOW_ENV) $(ROUTER) flow/$*.tcl > $(FLOW)/$*.log 2>&1 || { tail -30 $(FLOW)/$*.log; exit 1; }
+	@grep '^flow: ' $(FLOW)/$*.log | grep -v '^flow: [a-z_]* *\(setup\|hold\)_wns_' || true
+	@test -f $@
+
+$(FLOW)/%.def: $(FLOW)/%.odb
+	@test -f $@
+
+# ------------------------------------------------------------------------------
+# Final layout and hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: final views
+final: $(FLOW)/final/$(TOP).gds
+
+$(FLOW)/final/$(TOP).def: $(FLOW)/final.odb
+	@test -f $@
+
+$(STAMPS)/gds.hash: $(FLOW)/final/$(TOP).def scripts/merge_gds.py $(KIT)/MANIFEST FORCE
+	$(call content_stamp,$(KLAYOUT) merge)
+
+$(FLOW)/final/$(TOP).gds: $(STAMPS)/gds.hash
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd kit=$(KIT) -rd def=$(FLOW)/final/$(TOP).def -rd out=$@ \
+	    > $(FLOW)/merge_gds.log 2>&1 || { tail -20 $(FLOW)/merge_gds.log; exit 1; }
+	@tail -1 $(FLOW)/merge_gds.log
+
+views: $(FLOW)/final/$(TOP).gds
+	@mkdir -p $(FLOW)/views
+	$(FLOW_ENV) VIEW_CORNER=slow $(ROUTER) flow/views.tcl > $(FLOW)/views_slow.log 2>&1
+	$(FLOW_ENV) VIEW_CORNER=fast $(ROUTER) flow/views.tcl > $(FLOW)/views_fast.log 2>&1
+	cp $(FLOW)/final/$(TOP).gds $(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP).spef $(FLOW)/views/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/views/
+	@ls -l $(FLOW)/views
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-withdrawn check-selftest early
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+                  --plan $(FLOW)/floorplan_plan.txt --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+                  $(addprefix --lef ,$(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef $(KIT)/lef/fakeram*.lef))
+
+check-floorplan: $(FLOW)/floorplan.def $(FLOW)/place.def
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def
+
+# The kit, the netlist and the routed layout always, and the final layout and
+# GDS where they have been built.
+check-withdrawn: $(KIT)/MANIFEST $(FLOW)/synth/$(TOP).v $(FLOW)/route.def
+	layouts="--def $(FLOW)/route.def"; \
+	if test -f $(FLOW)/final/$(TOP).def; then layouts="$$layouts --def $(FLOW)/final/$(TOP).def"; fi; \
+	if test -f $(FLOW)/final/$(TOP).gds; then layouts="$$layouts --gds $(FLOW)/final/$(TOP).gds"; fi; \
+	$(PYTHON) scripts/check_withdrawn.py --kit $(KIT) --netlist $(FLOW)/synth/$(TOP).v $$layouts
+
+# Each check must be seen to fail on a bad input.
+check-selftest: $(FLOW)/floorplan.def $(FLOW)/place.def
+	@status=0; $(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/withdrawn_netlist.v || status=$$?; \
+	    test $$status -eq 1 || { echo "selftest: check_withdrawn gave $$status on a netlist with the shape"; exit 1; }
+	@status=0; $(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/no_such_netlist.v || status=$$?; \
+	    test $$status -eq 2 || { echo "selftest: check_withdrawn gave $$status on a missing file"; exit 1; }
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def \
+	    --selftest tests/cases/floorplan_faults.txt
+	@echo "selftest: every check failed on its bad input"
+
+early: $(FLOW)/place.def
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --out $(FLOW)/signoff_early --early $(FLOW)/place.def
+
+# The equivalence proof of the last netlist of the flow against the RTL is a
+# rule of the tool include (target equivalence).
+
+# ------------------------------------------------------------------------------
+# CI and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: ci signoff clean
+
+ci: kit synth route check-floorplan check-withdrawn check-selftest early equivalence
+
+signoff: clean
+	$(MAKE) final views
+	$(MAKE) check-floorplan check-withdrawn
+	$(PYTHON) scripts/power_sources.py --def $(FLOW)/final/$(TOP).def --out signoff/$(TOP).sources.toml
+	$(SIGNOFF) run $(SIGNOFF_CFG)
+
+clean:
+	rm -rf $(FLOW) $(BUILD)/kit
+
+# ------------------------------------------------------------------------------
+# Testbench and simulation
+# ------------------------------------------------------------------------------
+
+# The bench targets (bench, sim-*) are added here.

@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------------------
+# lieksa_iqd_func.sdc     functional mode constraints
+# ------------------------------------------------------------------------------
+
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Core clock, 1.4 GHz at SS
+create_clock -name clk -period 714 [get_ports clk]
+
+# AXI4-Lite clock. Both ports come from one root in the clock controller, with
+# rising edges aligned on every second core edge, so the crossings between the
+# two domains stay timed as synchronous paths.
+create_clock -name axi_clk -period 1428 -waveform {0 714} [get_ports axi_clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode holds the scan enable low, so the scan flops capture D and the
+# clock gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM views are typical only, so their delays take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axi_edge  [at_mean_arrival axi_clk]
+
+# Pixel stream, west edge
+set pixel_inputs [get_ports {pix_valid pix_data[*] pix_sof pix_eol pix_eof pix_cam[*]}]
+set_input_delay  {*}$core_edge -max 290 $pixel_inputs
+set_input_delay  {*}$core_edge -min 0   $pixel_inputs
+set_output_delay {*}$core_edge -max 320 [get_ports pix_ready]
+set_output_delay {*}$core_edge -min 0   [get_ports pix_ready]
+
+# Region reports, east edge
+set report_outputs [get_ports {rpt_valid rpt_data[*]}]
+set_output_delay {*}$core_edge -max 320 $report_outputs
+set_output_delay {*}$core_edge -min 0   $report_outputs
+set_input_delay  {*}$core_edge -max 290 [get_ports rpt_ready]
+set_input_delay  {*}$core_edge -min 0   [get_ports rpt_ready]
+
+# AXI4-Lite slave, its reset and the interrupt, east edge
+set axi_inputs [get_ports {axi_rst_n s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
+                           s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+                            s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay  {*}$axi_edge -max 780 $axi_inputs
+set_input_delay  {*}$axi_edge -min 0   $axi_inputs
+set_output_delay {*}$axi_edge -max 710 $axi_outputs
+set_output_delay {*}$axi_edge -min 0   $axi_outputs
+set_output_delay {*}$axi_edge -max 710 [get_ports irq]
+set_output_delay {*}$axi_edge -min 0   [get_ports irq]
+
+# Core reset and scan ports
+set other_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay  {*}$core_edge -max 290 $other_inputs
+set_input_delay  {*}$core_edge -min 0   $other_inputs
+set_output_delay {*}$core_edge -max 320 [get_ports scan_out[*]]
+set_output_delay {*}$core_edge -min 0   [get_ports scan_out[*]]

@@ -1,0 +1,192 @@
+# ------------------------------------------------------------------------------
+# cts.tcl     clock trees, SRAM clocks and timing repair
+# ------------------------------------------------------------------------------
+
+set flow_stage    cts
+set flow_previous place
+source [file dirname [info script]]/setup.tcl
+source $flow_root/flow/report.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The platform prices clock wires at 51 ohm/um. The trees are routed on M5 and
+# above, which have about 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, far ahead of the flops.
+# Their clock pins leave the nets of their gates until the register trees stand.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} { error "cts: [$inst getName] has no clock" }
+    dict lappend sram_clocks [$net getName] [$inst getName]
+    $pin disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock nets taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -apply_ndr none
+
+# From here on the mean register arrival is measured on the tree.
+set ::clock_tree_built 1
+
+# ------------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ------------------------------------------------------------------------------
+
+# Each column of macros on a gate gets one buffer beside its clock pins.
+set sram_gates {}
+dict for {net_name insts} $sram_clocks {
+    set net [$block findNet $net_name]
+    set columns {}
+    set buffers {}
+    foreach name $insts {
+        set pin [[$block findInst $name] findITerm clk]
+        $pin connect $net
+        lassign [$pin getAvgXY] found pin_x pin_y
+        dict lappend columns $pin_x [list $name $pin_y]
+    }
+    dict for {pin_x members} $columns {
+        set pins [lmap member $members { get_pins "[lindex $member 0]/clk" }]
+        set pin_ys [lmap member $members { lindex $member 1 }]
+        set y [expr {[tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]) / $dbu}]
+        set side [expr {[[[[$block findInst [lindex $members 0 0]] getBBox] xMin]] < $pin_x ? 1 : -1}]
+        set x [expr {$pin_x / double($dbu) + 3.0 * $side}]
+        lappend buffers [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins -location [list $x $y] \
+                             -buffer_name sram_clock -net_name sram_clock]
+    }
+
+    # The gate moves among its column buffers and takes a stronger size, so
+    # that little time is spent between it and its SRAMs.
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    set gate_x 0
+    set gate_y 0
+    foreach buffer $buffers {
+        lassign [[$block findInst [get_full_name $buffer]] getLocation] buffer_x buffer_y
+        set gate_x [expr {$gate_x + $buffer_x / [llength $buffers]}]
+        set gate_y [expr {$gate_y + $buffer_y / [llength $buffers]}]
+    }
+    $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+    $gate setPlacementStatus PLACED
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    lappend sram_gates $gate
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The gates are then moved up the tree, so that their SRAMs are clocked
+# sram_clock_lead ahead of the mean register arrival, where the macros' 50 ps
+# of hold is met and their read paths gain the same time.
+set tree_drivers {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] in [lmap name $clock_buffers { [ord::get_db] findMaster $name }] ||
+        [[$inst getMaster] getName] eq $clock_root_buffer} {
+        lappend tree_drivers $inst
+    }
+}
+# A second pass corrects each gate by what its wire from the tree took in the
+# first, which the first pass could only estimate (0.05 ps/um).
+set wire_delay {}
+foreach pass {1 2} {
+    set register_mean [mean_clock_arrival clk func_slow]
+    foreach gate $sram_gates {
+        set gate_name [string map {\\ {}} [$gate getName]]
+        set gate_in [pin_clock_arrival $gate_name/CLK clk func_slow]
+        set sram_times {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                    lappend sram_times [pin_clock_arrival "[string map {\\ {}} [[$load getInst] getName]]/clk" clk func_slow]
+                }
+            }
+        }
+        set behind [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times] - $gate_in}]
+        set wanted [expr {$register_mean - $sram_clock_lead - $behind}]
+
+        lassign [$gate getLocation] gate_x gate_y
+        if {$pass == 2} {
+            foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {max(1.0, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+            set tap [pin_clock_arrival "[string map {\\ {}} [[$driver getInst] getName]]/Y" clk func_slow]
+            dict set wire_delay $gate [expr {max(0.0, ($gate_in - $tap) / $distance)}]
+        }
+        set per_um [expr {[dict exists $wire_delay $gate] ? [dict get $wire_delay $gate] : 0.05}]
+
+        set best ""
+        set best_cost 1e9
+        foreach driver $tree_drivers {
+            set time [pin_clock_arrival "[string map {\\ {}} [$driver getName]]/Y" clk func_slow]
+            if {$time eq ""} continue
+            lassign [$driver getLocation] x y
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            set cost [expr {abs($time + $per_um * $distance - $wanted) + 0.02 * $distance}]
+            if {$cost < $best_cost} { set best $driver; set best_cost $cost }
+        }
+        if {$best eq ""} { error "cts: no tree net for [$gate getName]" }
+        set tree_net [[$best findITerm Y] getNet]
+        set gate_pin [$gate findITerm CLK]
+        $gate_pin disconnect
+        $gate_pin connect $tree_net
+        puts [format "cts: pass %d, %s hung on %s (%.1f ps wanted at its input, %.1f ps behind it)" \
+                  $pass [$gate getName] [$tree_net getName] $wanted $behind]
+    }
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Insertion target of axi_clk
+# ------------------------------------------------------------------------------
+
+# Crossings between the domains are timed within one core period, so the
+# smaller axi_clk tree is delayed at its root to the latency of the clk tree.
+set balance_count 0
+while {[mean_clock_arrival clk func_slow] - [mean_clock_arrival axi_clk func_slow] > $clock_balance_tolerance} {
+    insert_buffer -buffer_cell $clock_balance_buffer -net [[$block findBTerm axi_clk] getNet] \
+        -buffer_name axi_clk_delay -net_name axi_clk_delay
+    estimate_parasitics -placement
+    if {[incr balance_count] > 40} { error "cts: axi_clk tree does not reach the clk latency" }
+}
+puts [format "cts: %d buffers ahead of the axi_clk tree, latency %.1f ps against %.1f ps" $balance_count \
+          [mean_clock_arrival axi_clk func_slow] [mean_clock_arrival clk func_slow]]
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the tree, so the constraints
+# are read again now that it stands.
+read_constraints
+
+estimate_parasitics -placement
+clock_report cts_tree
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $build_dir/cts.odb
+write_def $build_dir/cts.def
+estimate_parasitics -placement
+stage_report cts
+clock_report cts

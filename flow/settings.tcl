@@ -1,0 +1,192 @@
+# ------------------------------------------------------------------------------
+# settings.tcl     flow settings by stage
+# ------------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+# ------------------------------------------------------------------------------
+# Design and paths
+# ------------------------------------------------------------------------------
+
+set design        lieksa_iqd
+set flow_root     [setting_from_env FLOW_ROOT [file normalize [file dirname [info script]]/..]]
+set kit_dir       [setting_from_env KIT_DIR   $flow_root/build/kit/asap7]
+set build_dir     [setting_from_env FLOW_DIR  $flow_root/build/flow]
+set netlist       [setting_from_env SYNTH_NETLIST $build_dir/synth/$design.v]
+set sdc_func      [setting_from_env SDC_FUNC  $flow_root/constraints/lieksa_iqd_func.sdc]
+set sdc_shift     [setting_from_env SDC_SHIFT $flow_root/constraints/lieksa_iqd_shift.sdc]
+set threads       [setting_from_env FLOW_THREADS 8]
+set report_dir    $build_dir/reports
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set tech_lef      $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [list $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs    [list $kit_dir/lef/fakeram_256x64.lef $kit_dir/lef/fakeram7_64x256.lef]
+set macro_libs    [list $kit_dir/lib/fakeram_256x64.lib $kit_dir/lib/fakeram7_64x256.lib]
+set corner_names  {slow fast}
+set scene_names   {func_slow func_fast shift_slow shift_fast}
+set corner_tags   {slow SS fast FF}
+set rc_script     $kit_dir/openroad/setRC.tcl
+set rcx_rules     $kit_dir/openroad/rcx_patterns.rules
+set track_script  $kit_dir/openroad/make_tracks.tcl
+
+# Same bars as synthesis, less the scan flops and clock gates that the flow
+# places itself.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL*
+    DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
+    FAx1_*
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_name            asap7sc7p5t
+set row_height           0.270
+set site_width           0.054
+set target_utilization   0.66
+set aspect_width         3.0
+set aspect_height        2.0
+set core_margin          2.16
+
+# Frozen outline of the core, {width height} in um. Empty until RTL freeze:
+# the floorplan then derives it from the synthesized area.
+set frozen_core_size     {}
+
+set macro_halo           2.0
+# Stacked macros stand apart, so that the wires to a macro's lowest pins keep
+# their spacing to the obstruction of the macro below. A macro column is wider
+# than its macros by a margin, so that columns placed back to back leave a
+# gap that the M4 spacing rule allows.
+set macro_stack_gap      0.96
+set macro_column_margin  0.216
+set row_halo             2.0
+set tap_cell             TAPCELL_ASAP7_75t_L
+set tap_distance         25
+set short_row_segment    14.0
+
+# Columns from west to east. A macro column names its group, the indices of
+# the group that it holds (bottom to top) and the side its pins face. A channel
+# gives its width in um, or * for the filter region, which takes what is left.
+set floorplan_columns {
+    {LS-W    macro   line_store  {0 1 2 3}       east}
+    {window  channel 16.0}
+    {LS-E    macro   line_store  {4 5 6 7}       west}
+    {filter  channel *}
+    {ACC     macro   tile_accum  {0 1 2}         east}
+    {C0      channel 12.7}
+    {T1      macro   thumb       {0 1 2 3}       west}
+    {T2      macro   thumb       {4 5 6 7}       east}
+    {C1      channel 7.0}
+    {T3      macro   thumb       {8 9 10 11}     west}
+    {T4      macro   thumb       {12 13 14 15}   east}
+    {C2      channel 7.0}
+    {H1      macro   history     {0 1 2 3}       west}
+    {H2      macro   history     {4 5 6 7}       east}
+    {C3      channel 7.0}
+    {H3      macro   history     {8 9 10 11}     west}
+    {H4      macro   history     {12 13 14 15}   east}
+    {east    channel 7.0}
+}
+
+# Macro groups: master cell and the instance name pattern with the index.
+# Any hierarchy above the named unit is allowed.
+set macro_groups {
+    line_store  fakeram_256x64   {(?:^|\.)u_line_store\.g_bank\[(\d+)\]\.u_sram\.u_macro$}
+    tile_accum  fakeram7_64x256  {(?:^|\.)u_tile_accum\.g_part\[(\d+)\]\.u_sram\.u_macro$}
+    thumb       fakeram_256x64   {(?:^|\.)u_classifier\.g_thumb\[(\d+)\]\.u_sram\.u_macro$}
+    history     fakeram_256x64   {(?:^|\.)u_classifier\.g_hist\[(\d+)\]\.u_sram\.u_macro$}
+}
+
+# Pins by edge. The pixel group sits at the middle of the west edge.
+set pin_layer_horizontal M6
+set pin_layer_vertical   M5
+set west_pins  {clk rst_n scan_en scan_in*}
+set pixel_pins {pix_*}
+set east_pins  {rpt_* s_axi_* axi_clk axi_rst_n irq scan_out*}
+set pixel_span 60.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Straps as {layer width pitch offset}. M5 to M7 share tracks with signals,
+# M8 and M9 carry the mesh that the bumps feed.
+set grid_straps {
+    {M5 0.120  5.40  0.300}
+    {M6 0.288  5.40  0.513}
+    {M7 0.544 10.80  1.000}
+    {M8 1.600 10.80  2.000}
+    {M9 1.600 10.80  2.000}
+}
+set grid_cut_pitch {M6-M7 {0.078 0.078} M8-M9 {0.114 0.114}}
+set grid_upper_rc  {M8 8.4e-3 M9 8.9e-3}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chain_count  16
+set scan_axi_chains   {15}
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable_fanout 24
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.72
+set max_fanout         32
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# SLVT tree buffers cut the insertion delay, and with it what the 5% derates
+# take on the uncommon part of each clock path.
+set clock_buffers      {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_wire_layer   M5
+set clock_max_skew     30
+set sram_clock_lead    60
+set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
+set sram_gate_cell     ICGx5_ASAP7_75t_SL
+set clock_balance_buffer    BUFx4_ASAP7_75t_SL
+set clock_balance_tolerance 10
+# Sign-off's hold slack stood within 1 ps of the flow's, and a parent's flat
+# timing reads hold some ps worse than the block alone, so repair keeps 5 ps.
+set hold_margin        5
+# Sign-off read setup 20 to 30 ps worse than the flow's own estimate, so
+# repair aims that far past the clock.
+set setup_margin       25
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment   0.25
+set route_threads      $threads
+# Fill for both flavours, since a gap beside an SLVT cell takes an SLVT filler
+set filler_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -1,0 +1,67 @@
+.. ============================================================================
+.. README.rst     layout runs of lieksa_iqd
+.. ============================================================================
+
+======================
+LIEKSA-IQD layout runs
+======================
+
+Each run took the RTL of its day through synthesis and the flow of this
+repository on the full design. Figures are at SS in the functional mode
+(setup) and at FF (hold), from the router's own timing with estimated wires
+up to global routing and extracted wires after detailed routing. The SRAM
+views are typical only, so every figure that crosses an SRAM is an estimate.
+
+1 Runs
+======
+
+The table gives each run that decided something, one row per stage reached.
+Overflow counts global-routing edges over their real capacity, DRC the
+router's violations after detailed routing, and area the standard cells
+without fill. The SLVT share was 32% after the tree in run 3, 69% in run 4 and
+11% after routing in run 5.
+
+===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
+Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      Overflow  DRC    Area (um2)
+===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
+1    57,415 cells, with ``FAx1``   place       -982.2     -195.4      -41.4                      10,359
+2    65,653 cells, no ``FAx1``     place       -194.8     -94.6       -42.5                      11,447
+2                                  cts         -269.8     -218.4      -66.7                      13,033
+2                                  route       -193.8     -171.3      -4.0        0         16     13,396
+3    RTL update, SLVT clock tree   place       -235.4     -107.6      -40.5                      11,447
+3                                  cts         -273.1     -408.3      -59.4                      13,177
+3                                  route       -182.8     -177.1      -2.4        0         0      13,397
+4    65,745 cells                  cts         -573.6     -2,692.4    -163.1                     14,180
+5    as run 4, no crosstalk        place       -56.1      -3.8        -7.9                       11,399
+5                                  cts         -54.6      -25.6       0.7                        12,048
+5                                  route       -7.8       -0.05       1.5         0         0      12,247
+6    65,575 cells, shift by flops  place       -142.7     -23.7       -8.3                       11,389
+6                                  route       -26.0      -11.0       2.8         0         0      12,324
+7    as run 6, routed repair       cts         -103.6     -67.4       0.0                        11,920
+7                                  route       -13.6      -3.1        4.8         0         0      12,249
+7                                  final       -13.7      -3.1        4.8         0         0      12,249
+8    as run 7, port buffers        route       -76.0      -41.5       0.4         0         0      12,253
+8                                  final       -76.2      -41.6       0.4         0         0      12,253
+===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
+
+Run 6 times shift with the scan flops held in shift rather than the port, so
+that the registers behind clock gates are timed in shift. Run 7 adds a second
+pass to the placing of the SRAM gates on the tree and a timing repair on
+extracted wires after detailed routing. Its routed netlist is proved equal to
+the RTL, and its placed DEF passes the early sign-off checks of constraints
+and taps.
+
+2 Records
+=========
+
+The records below give the cause and the fix of each change.
+
+==============================  ====================================================
+Record                          Subject
+==============================  ====================================================
+``synthesis_full_adder.rst``    the kit's full adder and the classifier's products
+``first_route.rst``             macro spacing at routing, clock tree and port paths
+``router_crosstalk.rst``        crosstalk in the router's timing estimate (run 4)
+``signoff_timing_run7.rst``     sign-off timing, electrical and clock checks (run 7)
+``signoff_timing_run8.rst``     port buffers and the margins of repair (run 8)
+==============================  ====================================================
