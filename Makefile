@@ -168,6 +168,9 @@ check-withdrawn: $(KIT)/MANIFEST $(FLOW)/synth/$(TOP).v $(FLOW)/route.def
 
 # Each check must be seen to fail on a bad input.
 check-selftest: $(FLOW)/floorplan.def $(FLOW)/place.def
+	@status=0; $(PYTHON) scripts/check_route.py --figures tests/cases/route_figures_bad.txt \
+	    --pending /dev/null || status=$$?; \
+	    test $$status -eq 1 || { echo "selftest: check_route gave $$status on figures with violations"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/withdrawn_netlist.v || status=$$?; \
 	    test $$status -eq 1 || { echo "selftest: check_withdrawn gave $$status on a netlist with the shape"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/no_such_netlist.v || status=$$?; \
@@ -186,15 +189,35 @@ early: $(FLOW)/place.def
 # CI and sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: ci signoff clean
+.PHONY: ci signoff clean ci-function ci-flow ci-route ci-checks check-route
 
-ci: kit synth route check-floorplan check-withdrawn check-selftest early equivalence
+SIGNOFF_THREADS ?= 8
+
+# The function checks of sign-off: lock, design, bench, coverage and mutants.
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/ci_function
+
+ci-flow: kit synth route
+
+# The routed layout holds no router violation, open net, unconstrained
+# endpoint, unmatched constraint, illegal macro or loose supply, and no
+# negative slack that signoff/pending does not list.
+check-route: $(FLOW)/route.odb
+	$(PYTHON) scripts/check_route.py --figures $(REPORTS)/route.figures --pending signoff/pending
+
+ci-route: check-route
+
+ci-checks: check-floorplan check-withdrawn check-selftest check-xcheck-rtl
+
+ci:
+	$(PYTHON) scripts/run_steps.py ci-function ci-flow ci-route early equivalence ci-checks
 
 signoff: clean
 	$(MAKE) final views
-	$(MAKE) check-floorplan check-withdrawn
-	$(PYTHON) scripts/power_sources.py --def $(FLOW)/final/$(TOP).def --out signoff/$(TOP).sources.toml
-	$(SIGNOFF) run $(SIGNOFF_CFG)
+	$(MAKE) check-floorplan check-withdrawn check-route check-vt check-scan check-clocks check-xcheck-netlist \
+	    check-selftest check-selftest-layout
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS)
 
 clean:
 	rm -rf $(FLOW) $(BUILD)/kit
@@ -203,4 +226,5 @@ clean:
 # Testbench and simulation
 # ------------------------------------------------------------------------------
 
-# The bench targets (bench, sim-*) are added here.
+include tb/bench.mk
+include mk/checks.mk

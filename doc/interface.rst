@@ -234,9 +234,9 @@ Case                                                  Outcome
 AXI4-Lite read and write of one register, same edge   the read returns the old value
 status event and write-one-to-clear, same cycle       the bit stays set
 two events of one kind within two ``clk`` cycles      counted as one event
-commit and start of frame                             the start of frame takes the commit only when accepted
-                                                      after the second ``clk`` edge that follows the commit's
-                                                      write; earlier it keeps the previous set
+commit and start of frame                             the start of frame takes the commit when accepted at the
+                                                      second ``clk`` edge after the commit's write or later;
+                                                      earlier it keeps the previous set
 second commit before a start of frame                 overwrites the pending set; the last one is taken
 commit while the last tile row of a frame is          goes to the third set; neither set in use changes
 classified

@@ -384,8 +384,10 @@ classified under its set after the next frame has taken another one. A
 commit in that time must not overwrite either of them.
 
 The copy is made at the second ``clk`` edge after the ``axi_clk`` edge that
-accepts the commit's write. A start of frame accepted at that edge or
-earlier does not take it, and one accepted later does. A commit while the
+accepts the commit's write. The frame takes its set one edge after the edge
+that accepts its first group, so a start of frame accepted at the first
+``clk`` edge after the commit's edge or earlier does not take the commit,
+and one accepted at the second edge or later does. A commit while the
 core is in reset is ignored. For a commit accepted within two ``clk`` cycles
 of the core logic entering or leaving reset, the order is free, and the
 commit is either taken or ignored. Once its write is accepted, a commit acts

@@ -188,4 +188,8 @@ check-selftest-vt:
 # Self-tests
 # ------------------------------------------------------------------------------
 
-check-selftest: check-selftest-xcheck check-selftest-vt check-selftest-scan check-selftest-clocks
+check-selftest: check-selftest-xcheck check-selftest-vt
+
+# The scan and clock self-tests need the final layout, so make signoff runs them.
+.PHONY: check-selftest-layout
+check-selftest-layout: check-selftest-scan check-selftest-clocks

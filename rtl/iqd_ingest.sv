@@ -33,8 +33,7 @@ module iqd_ingest (
 
   logic accept;
 
-  assign accept   = pix_valid & pix_ready;
-  assign sof_take = accept & pix_sof;
+  assign accept = pix_valid & pix_ready;
 
   always_ff @(posedge clk) begin
     pix_ready <= port_rst_n & core_ready;
@@ -46,7 +45,6 @@ module iqd_ingest (
   logic        in_eol;
   logic        in_eof;
   logic [2:0]  in_cam;
-  logic [1:0]  in_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +61,6 @@ module iqd_ingest (
       in_eol  <= pix_eol;
       in_eof  <= pix_eof;
       in_cam  <= pix_cam;
-      in_set  <= sof_set;
     end
   end
 
@@ -121,6 +118,10 @@ module iqd_ingest (
   assign start_bad = in_eol | in_eof;
 
   assign start  = in_valid & in_sof;
+
+  // The frame takes its parameter set one edge after the accepting edge,
+  // from the registered group, so no port reaches the shadow sets' enables.
+  assign sof_take = start;
   assign take   = in_valid & !in_sof & in_frame & !group_bad;
   assign drop   = in_valid & !in_sof & in_frame & group_bad;
   assign stray  = in_valid & !in_sof & !in_frame & !in_abort;
@@ -173,10 +174,10 @@ module iqd_ingest (
   // Set code 3 never occurs, and reads set 2 to keep the mux free of an
   // undefined entry.
   always_comb begin
-    if (in_set[1]) begin
+    if (sof_set[1]) begin
       width_units  = params[2].width_units;
       height_units = params[2].height_units;
-    end else if (in_set[0]) begin
+    end else if (sof_set[0]) begin
       width_units  = params[1].width_units;
       height_units = params[1].height_units;
     end else begin
@@ -360,7 +361,7 @@ module iqd_ingest (
       dp_tag.row_done    <= take & at_line_last & rows_on & ((tile_line == tile_height_last) | at_frame_last);
       dp_tag.frame_last  <= finish;
       dp_tag.frame_error <= finish & !in_eof;
-      dp_tag.set         <= start ? in_set : frame_set;
+      dp_tag.set         <= start ? sof_set : frame_set;
       dp_tag.cam         <= start ? in_cam : frame_cam;
       dp_tag.frame       <= start ? start_number : frame_number;
       dp_group           <= start ? 10'd0 : group;

@@ -370,7 +370,9 @@ package iqd_tb_bench_pkg;
         end
       end
 
-      // The copy of a commit, two clk edges after the axi_clk edge that took it
+      // The copy of a commit as frames see it: a start of frame accepted at
+      // the second clk edge after the axi_clk edge that took it, or later,
+      // takes it, since the frame takes its set one edge after its first group
       while (commit_copies.size() > 0 && commit_copies[0] <= cycle) begin
         void'(commit_copies.pop_front());
         if (logic_reset) begin
@@ -460,7 +462,7 @@ package iqd_tb_bench_pkg;
           b_expected         = model.resp_of(aw_address);
           write_accept_cycle = cycle;
           if ({aw_address[11:2], 2'b00} == ADDR_COMMIT && w_strobe[0] && w_data[0]) begin
-            commit_copies.push_back(cycle + 2);
+            commit_copies.push_back(cycle + 1);
           end else begin
             model.write_reg(aw_address, w_data, w_strobe);
             if ({aw_address[11:2], 2'b00} == ADDR_STATUS && w_strobe[0]) clear_events(w_data[6:0]);
@@ -1630,7 +1632,7 @@ package iqd_tb_bench_pkg;
     // The COMMIT_TAKEN of the earlier commit reaches the register block up to
     // two axi_clk edges after the later commit's write, and must not clear
     // its COMMIT_PENDING. The start of frame is placed offset edges from the
-    // write, and from offset 3 on it takes the later commit itself. The later
+    // write, and from offset 2 on it takes the later commit itself. The later
     // set turns every class off, so a frame on a camera with no history shows
     // which set it ran under, and a copy that overwrote the set being taken
     // would show too.
@@ -1664,7 +1666,7 @@ package iqd_tb_bench_pkg;
         fail($sformatf("start of frame placed %0d edges from the commit, not %0d",
                        sof_cycles[sof_cycles.size() - 1] - write_edge, offset));
       drain();
-      want = (offset <= 2);
+      want = (offset <= 1);
       axi_read(ADDR_STATUS, value);
       if (value[17] !== want || value[EVENT_COMMIT_TAKEN] !== 1'b1)
         fail($sformatf("start of frame %0d edges from a commit: STATUS %h", offset, value));
