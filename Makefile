@@ -213,11 +213,17 @@ ci-checks: check-floorplan check-withdrawn check-selftest check-xcheck-rtl
 ci:
 	$(PYTHON) scripts/run_steps.py ci-function ci-flow ci-route early equivalence ci-checks
 
+# The whole sign-off run, after the project's own checks of the final layout.
+# Every step runs, and the count of failed steps ends the target.
 signoff: clean
 	$(MAKE) final views
-	$(MAKE) check-floorplan check-withdrawn check-route check-vt check-scan check-clocks check-xcheck-netlist \
-	    check-selftest check-selftest-layout
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS)
+	$(PYTHON) scripts/layout_picture.py --def $(FLOW)/final/$(TOP).def --out $(BUILD)/layout.png
+	$(PYTHON) scripts/run_steps.py check-floorplan check-withdrawn check-route check-vt check-scan \
+	    check-clocks check-xcheck-netlist check-selftest check-selftest-layout signoff-run
+
+.PHONY: signoff-run
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(FLOW) $(BUILD)/kit

@@ -545,9 +545,25 @@ the withdrawn shape.
 ------------
 
 The outline is a rectangle of about 3:2 whose core gives 66% utilization,
-counting standard cells and macros. The macros take 40 x 16.72 x 42.0 plus
-3 x 33.25 x 46.8 = 32,758 um2. The outline is fixed at RTL freeze from the
-synthesized area, and the derivation is recorded with the run that fixed it.
+counting standard cells, taps and macros. It was fixed at RTL freeze from
+the synthesized netlist of the frozen RTL, as the table below derives. The
+scan flops, which the layout puts in place of plain flops, are larger, and
+their growth is counted. The taps take one cell width in every 25 um of
+row, which is 0.43% of the rows outside the macros.
+
+============================================ ==================
+Item                                         Value
+============================================ ==================
+standard cells, synthesized                  9,883.8 um2
+growth of the scan flops                     961.9 um2
+macros, 40 x 16.72 x 42.0 + 3 x 33.25 x 46.8 32,757.9 um2
+core at 66%, taps included                   66,285.5 um2
+core, 3:2, snapped to sites and rows         315.306 x 210.330 um
+die, with a 2.16 um margin                   319.626 x 214.650 um
+============================================ ==================
+
+The clock tree and timing repair add about 1,700 um2 of cells after
+the floorplan, so the routed design stands near 69%.
 
 11.2 Macro columns
 ------------------

@@ -90,13 +90,17 @@ estimate_parasitics -placement
 # The gates are then moved up the tree, so that their SRAMs are clocked
 # sram_clock_lead ahead of the mean register arrival, where the macros' 50 ps
 # of hold is met and their read paths gain the same time.
+# Only buffers that carry clk qualify: port buffers of the same cells carry
+# data, and a gate hung on one would be clocked by it.
 set tree_drivers {}
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] in [lmap name $clock_buffers { [ord::get_db] findMaster $name }] ||
-        [[$inst getMaster] getName] eq $clock_root_buffer} {
-        lappend tree_drivers $inst
-    }
+    set master [[$inst getMaster] getName]
+    if {$master ni $clock_buffers && $master ne $clock_root_buffer} continue
+    set output [get_pins -quiet "[string map {\\ {}} [$inst getName]]/Y"]
+    if {[llength $output] && [sta::is_clock $output]} { lappend tree_drivers $inst }
 }
+puts "cts: [llength $tree_drivers] tree buffers to hang SRAM gates on"
+if {![llength $tree_drivers]} { error "cts: no clock tree buffers found" }
 # A second pass corrects each gate by what its wire from the tree took in the
 # first, which the first pass could only estimate (0.05 ps/um).
 set wire_delay {}

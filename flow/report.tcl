@@ -128,3 +128,72 @@ proc sram_clock_groups {} {
     }
     return $groups
 }
+
+# ------------------------------------------------------------------------------
+# Layout figures of the routed design
+# ------------------------------------------------------------------------------
+
+# Figures that the route check holds to zero: router violations, nets without
+# wires, unconstrained endpoints, constraints that match nothing, macros off
+# grid, outside the core or overlapping, and supply pins off VDD and VSS.
+proc route_checks {drc_report} {
+    set block [ord::get_db_block]
+    set figures {}
+
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        set violations [regexp -all -line {^violation type} [read $file]]
+        close $file
+    }
+    dict set figures router_drc $violations
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    dict set figures unrouted_nets $unrouted
+
+    set_mode func
+    with_output_to_variable text { check_setup -unconstrained_endpoints }
+    set unconstrained 0
+    regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+    dict set figures unconstrained_endpoints $unconstrained
+    dict set figures unmatched_constraints $::unmatched_constraints
+
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set boxes {}
+    set illegal 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [$inst getOrigin] x y
+        if {[$inst getPlacementStatus] ni {FIXED FIRM PLACED LOCKED} || $x % $grid || $y % $grid ||
+            [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            incr illegal
+            continue
+        }
+        foreach other $boxes {
+            if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+                [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} { incr illegal; break }
+        }
+        lappend boxes $box
+    }
+    dict set figures illegal_macros $illegal
+
+    set loose 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} { incr loose }
+        }
+    }
+    dict set figures unconnected_supply $loose
+    return $figures
+}

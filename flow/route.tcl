@@ -43,5 +43,5 @@ check_wiring
 write_db  $build_dir/route.odb
 write_def $build_dir/route.def
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-stage_report route
+stage_report route [route_checks $report_dir/route_drc.rpt]
 clock_report route

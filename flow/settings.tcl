@@ -57,9 +57,10 @@ set aspect_width         3.0
 set aspect_height        2.0
 set core_margin          2.16
 
-# Frozen outline of the core, {width height} in um. Empty until RTL freeze:
-# the floorplan then derives it from the synthesized area.
-set frozen_core_size     {}
+# Outline of the core, {width height} in um, frozen at RTL freeze from the
+# derivation that the floorplan prints for the frozen RTL. Empty, the
+# floorplan derives it from the synthesized area.
+set frozen_core_size     {315.306 210.330}
 
 set macro_halo           2.0
 # Stacked macros stand apart, so that the wires to a macro's lowest pins keep
@@ -144,7 +145,6 @@ set scan_flop_map {
     DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
-set scan_enable_fanout 24
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -165,11 +165,13 @@ set clock_buffers      {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
 set clock_max_skew     30
+
 set sram_clock_lead    60
 set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
 set sram_gate_cell     ICGx5_ASAP7_75t_SL
 set clock_balance_buffer    BUFx4_ASAP7_75t_SL
 set clock_balance_tolerance 10
+
 # Sign-off's hold slack stood within 1 ps of the flow's, and a parent's flat
 # timing reads hold some ps worse than the block alone, so repair keeps 5 ps.
 set hold_margin        5
@@ -182,7 +184,7 @@ set setup_margin       25
 # ------------------------------------------------------------------------------
 
 set route_adjustment   0.25
-set route_threads      $threads
+
 # Fill for both flavours, since a gap beside an SLVT cell takes an SLVT filler
 set filler_cells {}
 foreach flavour {L SL} {

@@ -54,11 +54,15 @@ if {[info exists flow_previous]} {
 # shift. Held at the port, scan_en also holds every clock gate's SE at 1, and
 # OpenSTA then passes no rising edge through the gates, which would leave the
 # registers behind them without shift timing or hold repair. Sign-off reads the
-# committed SDC unchanged.
+# committed SDC unchanged. Lines that match nothing are counted for the route
+# check.
 proc read_constraints {} {
+    set ::unmatched_constraints 0
     foreach {mode sdc} [list func $::sdc_func shift $::sdc_shift] {
         set_mode $mode
-        read_sdc $sdc
+        with_output_to_variable messages { read_sdc $sdc }
+        puts -nonewline $messages
+        incr ::unmatched_constraints [regexp -all -line {not found|does nothing|matches nothing} $messages]
         if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
     }
     set_mode shift

@@ -42,14 +42,22 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 7                                  final       -13.7      -3.1        4.8         0         0      12,249
 8    as run 7, port buffers        route       -76.0      -41.5       0.4         0         0      12,253
 8                                  final       -76.2      -41.6       0.4         0         0      12,253
+9    synthesis derate, margins     route       -16.4      -4.9        2.6         0         0      12,294
+10   registered start of frame     route       32.7       0.0         6.9         0         0      12,539
+10                                 final       32.6       0.0         2.7         0         0      12,539
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
+
+Sign-off's timing, electrical and clock checks passed on the final layout of
+run 10,
+at 5.6 ps of setup slack (SS) and 6.7 ps of hold slack (FF).
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
 pass to the placing of the SRAM gates on the tree and a timing repair on
 extracted wires after detailed routing. Its routed netlist is proved equal to
 the RTL, and its placed DEF passes the early sign-off checks of constraints
-and taps.
+and taps. The routed netlist of run 9 failed the proof, and its layout was
+not taken further.
 
 2 Records
 =========
@@ -64,4 +72,6 @@ Record                          Subject
 ``router_crosstalk.rst``        crosstalk in the router's timing estimate (run 4)
 ``signoff_timing_run7.rst``     sign-off timing, electrical and clock checks (run 7)
 ``signoff_timing_run8.rst``     port buffers and the margins of repair (run 8)
+``sram_gate_tap.rst``           an SRAM clock gate hung on a data net (run 9)
+``run10_final.rst``             a layout that meets sign-off timing (run 10)
 ==============================  ====================================================
