@@ -73,16 +73,22 @@ reports were incomplete.
 6 Hand-off views
 ================
 
-``make views`` builds the views below from the signed-off layout into
-``build/views``.
+``make views`` builds the views below from the final layout into
+``build/flow/views``. Each timing view is written in a session of its own,
+from constraints without the driving cells, so that the slow corner's
+delays never reach the fast view.
 
-============ ======================================================
-View         Content
-============ ======================================================
-GDS          layout, standard cells merged, macros as references
-LEF          abstract with pins and obstructions on M1 to M7
-Liberty      timing views at SS, TT and FF
-netlist      final Verilog netlist
-SPEF         extracted parasitics at each corner
-SDC          constraints for each mode
-============ ======================================================
+======================= =====================================================
+View                    Content
+======================= =====================================================
+``lieksa_iqd.gds``      layout, standard cells merged, SRAMs as references
+``lieksa_iqd.lef``      abstract with pins and obstructions
+``lieksa_iqd_slow.lib`` timing view at SS, 0.63 V, 100 C
+``lieksa_iqd_fast.lib`` timing view at FF
+``lieksa_iqd.v``        final netlist
+``lieksa_iqd.spef``     extracted parasitics
+``lieksa_iqd_*.sdc``    constraints of the functional and shift modes
+======================= =====================================================
+
+The SRAM views of the kit are typical only, so every timing figure through
+a macro is an estimate.
