@@ -649,9 +649,12 @@ under each pad. Static drop stays within 2% of the supply on each rail.
 Each SRAM is taken at 1.5 mW while it is accessed. The Liberty view gives
 1.345 pJ for each rising and each falling clock edge at the macro's clock
 pin, so a macro that is clocked in every cycle at 1.4 GHz draws
-2 x 1.345 pJ x 1.4 GHz = 3.8 mW, above the 1.5 mW figure. The clock gate of
-each group stops the macro clock in idle cycles, and the workload's access
-rates give each group's share of clocked cycles.
+2 x 1.345 pJ x 1.4 GHz = 3.8 mW. The clock gate of each group stops the
+macro clock in idle cycles, so a macro's power from the workload follows
+its access rate, which is far below one access a cycle for the thumbnail
+and history macros. The IR analysis therefore adds 1.5 mW to every SRAM on
+top of the power that the workload's activity gives it, which takes each
+macro at no less than the figure while it is accessed.
 
 12.4 Scan
 ---------

@@ -68,10 +68,14 @@ reason = "registers are word aligned and the two low address bits are ignored"
 # Power
 # ------------------------------------------------------------------------------
 
+# Each SRAM is taken at 1.5 mW while it is accessed, on top of what the
+# workload's activity gives its Liberty view, so the drop is never read low.
 [power]
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+macro_mw.fakeram_256x64  = 1.5
+macro_mw.fakeram7_64x256 = 1.5
 
 # ------------------------------------------------------------------------------
 # Coverage
