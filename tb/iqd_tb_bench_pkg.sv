@@ -939,6 +939,7 @@ package iqd_tb_bench_pkg;
       set_b.flag_on  = 40000;
       set_b.flag_off = 40000;
       set_b.clip_low = 4;
+      set_b.height   = 80;
       apply_params(set_a);
 
       // Whole frames, commit inside frame A
@@ -947,7 +948,8 @@ package iqd_tb_bench_pkg;
       mark_tiles(frame_a, 15, 10, 10);
       mark_tiles(frame_a, 14, 10, 10);
       mark_tiles(frame_a, 0, 0, 0);
-      frame_b = make_frame(camera_b);
+      frame_b        = make_frame(camera_b);
+      frame_b.height = set_b.height;
       mark_tiles(frame_b, 0, 3, 6);
       mark_tiles(frame_b, 15, 3, 6);
       start = groups_accepted;
@@ -974,7 +976,8 @@ package iqd_tb_bench_pkg;
       frame_a.fault_line  = 30;
       frame_a.fault_group = 0;
       for (int ty = 5; ty <= 7; ty++) mark_tiles(frame_a, ty, 7, 8);
-      frame_b = make_frame(camera_b);
+      frame_b        = make_frame(camera_b);
+      frame_b.height = set_b.height;
       mark_tiles(frame_b, 0, 7, 8);
       start       = groups_accepted;
       start_cycle = cycle;
@@ -1111,6 +1114,175 @@ package iqd_tb_bench_pkg;
       apply_params(p);
       impulse_frame(2, 100, 68, 1);
       check_status("impulse");
+
+      energy_boundaries();
+      luma_boundary();
+      gradient_lanes();
+      check_status("boundaries");
+    endtask
+
+    // =========================================================================
+    // Class boundaries
+    // =========================================================================
+
+    // Threshold for a figure compared with threshold*n. Upward puts the figure
+    // just below the product, so that any rise crosses it; downward puts it
+    // at or just above, so that any fall crosses it. Returns the gap.
+    function longint boundary_gap(longint value, longint count, bit upward, output longint threshold);
+      if (upward) begin
+        threshold = value / count + 1;
+        return threshold * count - value;
+      end
+      threshold = value / count;
+      return value - threshold * count;
+    endfunction
+
+    // The threshold that puts the most tiles of a frame nearest a boundary,
+    // trying the narrowest margin first. Tiles with a negative value are left out.
+    function int boundary_threshold(input longint values [256], input longint counts [256], input bit upward,
+                                    input int limit, output int tiles, output int margin);
+      int     hits [int];
+      int     best;
+      longint threshold;
+      longint gap;
+      best   = -1;
+      tiles  = 0;
+      margin = 0;
+      for (int width = 1; width <= 256 && tiles == 0; width *= 4) begin
+        margin = width;
+        hits.delete();
+        for (int t = 0; t < 256; t++) begin
+          if (counts[t] <= 0 || values[t] < 0) continue;
+          gap = boundary_gap(values[t], counts[t], upward, threshold);
+          if (threshold < 1 || threshold > limit || gap > margin || (!upward && gap == margin)) continue;
+          if (hits.exists(int'(threshold))) hits[int'(threshold)]++;
+          else hits[int'(threshold)] = 1;
+        end
+        foreach (hits[value]) begin
+          if (hits[value] > tiles) begin
+            best  = value;
+            tiles = hits[value];
+          end
+        end
+      end
+      return best;
+    endfunction
+
+    function iqd_tb_frame mixed_frame(int camera);
+      iqd_tb_frame frame;
+      frame      = make_frame(camera, SCENE_TILE_MIX);
+      frame.seed = 4242;
+      return frame;
+    endfunction
+
+    // One class enabled, flagged in the tile's first frame on a camera whose
+    // score of that class is 0
+    function params_t boundary_params(int class_enable);
+      params_t p;
+      p               = small_params();
+      p.class_enable  = class_enable;
+      p.persist_shift = 1;
+      p.flag_on       = 32767;
+      p.flag_off      = 32767;
+      p.clip_low      = 0;
+      p.clip_high     = 255;
+      p.clip_ratio    = 255;
+      return p;
+    endfunction
+
+    task boundary_frame(params_t p, int camera, string figure, int threshold, int tiles, int margin);
+      if (tiles == 0) begin
+        fail($sformatf("no tile of the mixed frame lies near a boundary of %s", figure));
+        return;
+      end
+      note($sformatf("%s %0d puts %0d tiles within %0d of the boundary", figure, threshold, tiles, margin));
+      apply_params(p);
+      send_frame(mixed_frame(camera));
+    endtask
+
+    // Thresholds come from the model's figures of a frame whose tiles spread
+    // their energies. The same frame is then classified on fresh cameras, so
+    // a tile whose sum is off by more than its gap changes class.
+    task energy_boundaries();
+      params_t     p;
+      longint      ehs [256];
+      longint      ems [256];
+      longint      npix [256];
+      longint      high;
+      longint      mid;
+      int          threshold;
+      int          tiles;
+      int          margin;
+      iqd_model_pkg::model_tile_t fields;
+
+      apply_params(boundary_params(0));
+      send_frame(mixed_frame(0));
+      for (int t = 0; t < 256; t++) begin
+        model.tile_energy(0, t / 16, t % 16, high, mid);
+        fields  = model.tile_fields(0, t / 16, t % 16);
+        npix[t] = fields.npix;
+        ehs[t]  = high;
+        ems[t]  = mid;
+      end
+
+      // Blockage by EHS alone: S < 255*n holds and nothing is clipped low
+      p            = boundary_params(1);
+      p.block_luma = 255;
+      for (int upward = 1; upward >= 0; upward--) begin
+        threshold      = boundary_threshold(ehs, npix, upward[0], 65535, tiles, margin);
+        p.block_energy = threshold;
+        boundary_frame(p, 2 - upward, upward ? "BLOCK_ENERGY below EHS" : "BLOCK_ENERGY at EHS",
+                       threshold, tiles, margin);
+      end
+
+      // Blur by EMS alone, on tiles whose ratio test holds
+      for (int t = 0; t < 256; t++) if (16 * ehs[t] >= 255 * ems[t]) ems[t] = -1;
+      p            = boundary_params(2);
+      p.blur_ratio = 255;
+      for (int upward = 1; upward >= 0; upward--) begin
+        threshold  = boundary_threshold(ems, npix, upward[0], 65535, tiles, margin);
+        p.blur_min = threshold;
+        boundary_frame(p, 4 - upward, upward ? "BLUR_MIN below EMS" : "BLUR_MIN at EMS", threshold, tiles, margin);
+      end
+      drain();
+    endtask
+
+    // Every tile is flat but for one pixel a step lower, so S = BLOCK_LUMA*n - 1
+    // and EHS = 0. A rise of S by one, or of EHS by n, clears the blockage.
+    task luma_boundary();
+      params_t     p;
+      iqd_tb_frame frame;
+      p              = boundary_params(1);
+      p.block_luma   = 40;
+      p.block_energy = 1;
+      apply_params(p);
+      frame       = make_frame(5, SCENE_DIPS);
+      frame.level = 40;
+      send_frame(frame);
+      drain();
+    endtask
+
+    // Only the centres of one column class are low-gradient, all of one value,
+    // so fog rests on that class alone (NLG > 0 and V = 0). The four classes
+    // fall on the four lanes.
+    task gradient_lanes();
+      params_t     p;
+      iqd_tb_frame frame;
+      int          cameras [4];
+      cameras      = '{6, 7, 0, 1};
+      p            = boundary_params(4);
+      p.noise_grad = 9;
+      p.noise_var  = 1;
+      p.fog_luma   = 0;
+      p.fog_energy = 65535;
+      apply_params(p);
+      for (int c = 0; c < 4; c++) begin
+        frame              = make_frame(cameras[c], SCENE_COLUMNS);
+        frame.column_class = c;
+        frame.level        = 100;
+        send_frame(frame);
+      end
+      drain();
     endtask
 
     // =========================================================================
@@ -1212,6 +1384,23 @@ package iqd_tb_bench_pkg;
       frame.mark_dark(2, 3);
       frame.mark_dark(2, 6);
       mark_tiles(frame, 3, 3, 6);
+      send_frame(frame);
+
+      // A run that merges a region whose run in the row above reaches further
+      // right, so that the labels of the columns beyond the merge are rewritten
+      frame = make_frame(7);
+      frame.mark_dark(1, 0);
+      mark_tiles(frame, 1, 2, 15);
+      mark_tiles(frame, 2, 0, 15);
+      frame.mark_dark(5, 8);
+      mark_tiles(frame, 5, 10, 13);
+      mark_tiles(frame, 6, 8, 13);
+      frame.mark_dark(9, 1);
+      mark_tiles(frame, 9, 3, 9);
+      mark_tiles(frame, 10, 1, 5);
+      frame.mark_dark(13, 4);
+      mark_tiles(frame, 13, 6, 14);
+      mark_tiles(frame, 14, 4, 14);
       send_frame(frame);
 
       // Dense random tiles, twice on one camera so that tiles also turn dark to bright
@@ -1625,8 +1814,68 @@ package iqd_tb_bench_pkg;
       mark_tiles(frame, 9, 1, 1);
       send_frame(frame);
       drain();
+
+      persistence_rounds();
       check_registers("end");
       check_status("commit");
+    endtask
+
+    // A still frame raises blur from its first frame on and frozen from its
+    // second, so the two scores of a tile differ whenever frozen is raised,
+    // and the frozen flags of the third and fourth frames rest on the stored
+    // score. FROZEN_DIFF = 1 passes only a thumbnail change of 0.
+    task persistence_rounds();
+      params_t     p;
+      iqd_tb_frame frame;
+
+      p               = small_params();
+      p.class_enable  = 4'b1010;
+      p.thumb_shift   = 3;
+      p.blur_min      = 0;
+      p.blur_ratio    = 255;
+      p.frozen_diff   = 1;
+      p.persist_shift = 1;
+      p.flag_on       = 50000;
+      p.flag_off      = 50000;
+      apply_params(p);
+      for (int i = 0; i < 4; i++) begin
+        frame      = make_frame(2);
+        frame.seed = 515;
+        send_frame(frame);
+      end
+      drain();
+      check_status("still frames");
+
+      // Every interior cell two below its reference gives D = 32, which is
+      // exactly FROZEN_DIFF, so a change that comes out low in any cell flags
+      p.class_enable = 4'b1000;
+      p.frozen_diff  = 32;
+      p.flag_on      = 32767;
+      p.flag_off     = 32767;
+      apply_params(p);
+      for (int i = 0; i < 2; i++) begin
+        frame       = make_frame(3, SCENE_FLAT);
+        frame.level = 102 - 2 * i;
+        send_frame(frame);
+      end
+      drain();
+      check_status("darker still frame");
+
+      // A score of exactly FLAG_OFF keeps its flag: 32767 after a dark frame,
+      // 16384 after the next. Two commits in a row use two different sets.
+      p          = blockage_params();
+      p.flag_on  = 32767;
+      p.flag_off = 16384;
+      for (int round = 0; round < 2; round++) begin
+        apply_params(p);
+        frame = make_frame(6 + round);
+        mark_tiles(frame, 13, 1, 3);
+        mark_tiles(frame, 13, 8, 8);
+        send_frame(frame);
+        send_frame(make_frame(6 + round));
+        drain();
+      end
+      check_status("flag release");
     endtask
 
     // The COMMIT_TAKEN of the earlier commit reaches the register block up to

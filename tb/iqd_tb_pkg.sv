@@ -45,6 +45,9 @@ package iqd_tb_pkg;
   localparam int SCENE_IMPULSE  = 2;
   localparam int SCENE_CHECKER  = 3;
   localparam int SCENE_WORKLOAD = 4;
+  localparam int SCENE_TILE_MIX = 5;
+  localparam int SCENE_DIPS     = 6;
+  localparam int SCENE_COLUMNS  = 7;
 
   localparam int FAULT_NONE        = 0;
   localparam int FAULT_EARLY_EOL   = 1;
@@ -191,6 +194,7 @@ package iqd_tb_pkg;
     bit         stop_at_fault;
     int         gap_percent;
     int         gap_longest;
+    int         column_class;
 
     function new(int width = 512, int height = 64, int camera = 0);
       this.width         = width;
@@ -211,6 +215,7 @@ package iqd_tb_pkg;
       this.stop_at_fault = 1'b0;
       this.gap_percent   = 0;
       this.gap_longest   = 0;
+      this.column_class  = 0;
     endfunction
 
     function int groups_per_line();
@@ -257,6 +262,45 @@ package iqd_tb_pkg;
       return clamp8(value);
     endfunction
 
+    // Every tile has a texture of its own base and contrast, so that the
+    // tiles of one frame spread their energies over many values
+    function int tile_mix_pixel(int x, int y);
+      int tile;
+      int base;
+      int contrast;
+      tile     = tile_of(x, y);
+      base     = 40 + (tile * 13) % 60;
+      contrast = 2 + (tile * 37) % 97;
+      return base + int'(hash(x, y, seed) % contrast);
+    endfunction
+
+    // Flat at level, one pixel a step lower in sub-block 2 of every tile
+    function int dip_pixel(int x, int y);
+      int tile_width;
+      int tile_height;
+      tile_width  = width / 16;
+      tile_height = height / 16;
+      if (x % tile_width == tile_width / 2 + 1 && y % tile_height == 0) return level - 1;
+      return level;
+    endfunction
+
+    // Period-4 columns: the centres of column class c see a horizontal step
+    // of 8 upwards to the right and no vertical step, and every other column
+    // a vertical step of 40
+    function int column_pixel(int x, int y);
+      int phase;
+      int step;
+      phase = (x - column_class) % 4;
+      if (phase < 0) phase += 4;
+      step = (y % 4 >= 2) ? 40 : 0;
+      case (phase)
+        0:       return level;
+        1:       return level + 8 + step;
+        2:       return level - 40 + step;
+        default: return level + step;
+      endcase
+    endfunction
+
     function int pixel(int x, int y);
       int tile;
       case (scene)
@@ -272,6 +316,15 @@ package iqd_tb_pkg;
         end
         SCENE_WORKLOAD: begin
           return workload_pixel(x, y);
+        end
+        SCENE_TILE_MIX: begin
+          return tile_mix_pixel(x, y);
+        end
+        SCENE_DIPS: begin
+          return dip_pixel(x, y);
+        end
+        SCENE_COLUMNS: begin
+          return column_pixel(x, y);
         end
         default: begin
           tile = tile_of(x, y);
