@@ -25,6 +25,7 @@ SDC_SHIFT   := constraints/lieksa_iqd_shift.sdc
 SIGNOFF_CFG := signoff/$(TOP).toml
 
 include tools/tools.mk
+include tools/checks.mk
 .DEFAULT_GOAL := final
 
 # RTL file list, as the design description gives it
