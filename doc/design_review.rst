@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. The
 plan was corrected for every finding. The table gives each failing case, its
 severity, the fix, and the bench run (``test=NAME``) or layout run that
-covers it. Runs that do not exist yet are marked planned.
+covers it, with its result where it is a figure.
 
 .. list-table:: Findings of the first review
    :header-rows: 1
@@ -48,22 +48,22 @@ covers it. Runs that do not exist yet are marked planned.
      - Registers behind a closed clock gate miss the synchronous reset, so ``irq`` powers up random.
      - serious
      - Gate enables include the reset, enable registers run on the ungated clock, and the resets have minimum lengths.
-     - ``test=resets``; four-state run and gate simulation (planned)
+     - ``test=resets``; the four-state check from X of each reset alone and both together (no unknown control output); gate simulation of every run from three random starts and all ones
    * - R6
      - One source point a bump gives 2.7% of static drop.
      - serious
      - Each bump is modelled as the strap crossings under its 16 um pad, and the straps are sized from the workload power.
-     - sign-off ``ir`` on the first routed layout (planned)
+     - sign-off ``ir`` with the bump feed of the plan, each SRAM at 1.5 mW more: 1.89% at worst after the top straps were sized from the workload power (2.74% before)
    * - R7
      - Pin-channel rows under 14 um get no taps.
      - serious
      - The floorplan script places a tap in every short row segment.
-     - ``signoff run --early`` and the floorplan check
+     - ``signoff run --early`` and the floorplan check (3,788 short segments, each with a tap)
    * - R8
      - The filter bank overfills its column.
      - serious
      - Its region extends into the strips above and below the macros, with densities restated from the synthesized area.
-     - placement density and global route (planned)
+     - global routing with no overflow and detailed routing with no violation (layout run 10)
    * - R9
      - The accumulator fields do not fit one group a macro.
      - minor
@@ -83,7 +83,7 @@ covers it. Runs that do not exist yet are marked planned.
      - Separate clock trees eat the crossing window.
      - minor
      - Both trees are built to one insertion target.
-     - clock latency at SS and FF after the tree (planned)
+     - the clock report of the final layout: clk 305.7 ps and axi_clk 327.3 ps at SS, 197.6 and 209.7 ps at FF; sign-off's crossings and slack checks
    * - R13
      - The accumulator column is narrower than its macro.
      - minor

@@ -45,11 +45,16 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 9    synthesis derate, margins     route       -16.4      -4.9        2.6         0         0      12,294
 10   registered start of frame     route       32.7       0.0         6.9         0         0      12,539
 10                                 final       32.6       0.0         2.7         0         0      12,539
+11   run 10, clean checkout        final       32.6       0.0         2.7         0         0      12,229
+12   wider M7, M8 and M9 straps    route       45.1       0.0         7.2         0         0      12,228
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
-run 10,
-at 5.6 ps of setup slack (SS) and 6.7 ps of hold slack (FF).
+run 10, at 5.6 ps of setup slack (SS) and 6.7 ps of hold slack (FF). Run 11
+rebuilt run 10 from a clean checkout by ``make signoff`` (its area figure is
+sign-off's, without fill and taps), and its whole sign-off run failed only
+the static drop on VSS (2.74%) and, through the bench, gate simulation. Run
+12 widens the top straps for the drop.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -74,4 +79,8 @@ Record                          Subject
 ``signoff_timing_run8.rst``     port buffers and the margins of repair (run 8)
 ``sram_gate_tap.rst``           an SRAM clock gate hung on a data net (run 9)
 ``run10_final.rst``             a layout that meets sign-off timing (run 10)
+``orientations.rst``            cell counts at 3 to 6 orientations
+``mutants_baseline.rst``        the mutant check and the bench's input handover
+``signoff_full1.rst``           first whole sign-off run (run 7)
+``signoff_full2.rst``           make signoff from a clean checkout (run 11)
 ==============================  ====================================================

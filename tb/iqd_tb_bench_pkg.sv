@@ -84,6 +84,7 @@ package iqd_tb_bench_pkg;
     longint      cycle;
     bit          rst_prev;
     bit          rst_prev2;
+    bit          reset_seen;
     longint      high_count;
     bit          sweep_done;
     bit          trace_enable;
@@ -317,6 +318,10 @@ package iqd_tb_bench_pkg;
       logic_reset = !rst_prev;
       axi_edge    = (bus.axi_clk == 1'b0);
 
+      // The block's outputs mean nothing before an edge has sampled the reset,
+      // since a netlist starts from any state
+      if (cycle > 1 && !rst_prev) reset_seen = 1'b1;
+
       // Core reset
       if (cycle > 2 && !rst_prev) begin
         if (bus.pix_ready !== 1'b0) fail("pix_ready is not 0 while the core is in reset");
@@ -350,8 +355,8 @@ package iqd_tb_bench_pkg;
         else if (bus.rpt_data !== rpt_held) fail("rpt_data changed before its word was taken");
       end
       rpt_waiting = 1'b0;
-      if (bus.rpt_valid === 1'b1 && bus.rpt_ready === 1'b1) take_word(bus.rpt_data);
-      if (bus.rpt_valid === 1'b1 && bus.rpt_ready !== 1'b1) begin
+      if (reset_seen && bus.rpt_valid === 1'b1 && bus.rpt_ready === 1'b1) take_word(bus.rpt_data);
+      if (reset_seen && bus.rpt_valid === 1'b1 && bus.rpt_ready !== 1'b1) begin
         rpt_waiting = 1'b1;
         rpt_held    = bus.rpt_data;
       end
