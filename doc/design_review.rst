@@ -9,9 +9,8 @@ LIEKSA-IQD design review
 1 Review of the plan
 ====================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. The
-plan was corrected for every finding. The table gives each failing case, its
+The plan was reviewed before design work against the requirements alone,
+by working concrete cases through it, and corrected for every finding. The table gives each failing case, its
 severity, the fix, and the bench run (``test=NAME``) or layout run that
 covers it, with its result where it is a figure.
 

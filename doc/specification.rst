@@ -644,7 +644,28 @@ The grid uses the M1 rails, M2, and the macros' M4 pins, joined by straps up
 to a mesh on M8 and M9. The block is fed at the M9 straps from the chip's
 bumps, one VDD and one VSS bump every 50 um in each direction with a 16 um
 pad, and the IR analysis takes as sources the points where the straps cross
-under each pad. Static drop stays within 2% of the supply on each rail.
+under each pad. The VSS bumps stand half a pitch from the VDD bumps in both
+directions. Static drop stays within 2% of the supply on each rail.
+
+The straps are sized from the workload power. The workload draws 125 mW at
+TT with the SRAM figure below, 1.83 W/mm2 over the die, and the line store,
+eight macros accessed in most cycles, is the densest load. The table gives
+the straps of each rail.
+
+===== ============ ============ ================================
+Layer Width (um)   Pitch (um)   Use
+===== ============ ============ ================================
+M5    0.120        5.4          joins the rails and SRAM pins
+M6    0.288        5.4          shared with signals
+M7    0.800        10.8         shared with signals
+M8    2.000        7.2          mesh, the widest that M8 allows
+M9    2.000        7.2          mesh, fed at the pads
+===== ============ ============ ================================
+
+With straps of 1.6 um at a 10.8 um pitch on M8 and M9, VSS dropped 2.74%
+beside the line store, where the nearest VSS pad is 20 um away. The straps
+above put 96 VDD and 104 VSS feed points under the pads and bring the worst
+drop to 1.89%.
 
 Each SRAM is taken at 1.5 mW while it is accessed. The Liberty view gives
 1.345 pJ for each rising and each falling clock edge at the macro's clock
