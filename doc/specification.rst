@@ -657,7 +657,7 @@ Layer Width (um)   Pitch (um)   Use
 ===== ============ ============ ================================
 M5    0.120        5.4          joins the rails and SRAM pins
 M6    0.288        5.4          shared with signals
-M7    0.800        10.8         shared with signals
+M7    0.640        10.8         shared with signals, widest allowed
 M8    2.000        7.2          mesh, the widest that M8 allows
 M9    2.000        7.2          mesh, fed at the pads
 ===== ============ ============ ================================

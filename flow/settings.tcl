@@ -120,11 +120,12 @@ set pixel_span 60.0
 # ------------------------------------------------------------------------------
 
 # Straps as {layer width pitch offset}. M5 to M7 share tracks with signals,
-# M8 and M9 carry the mesh that the bumps feed.
+# M8 and M9 carry the mesh that the bumps feed. M7 and M8 straps stand at the
+# largest width that the rules allow there (0.64 um and 2.0 um).
 set grid_straps {
     {M5 0.120  5.40  0.300}
     {M6 0.288  5.40  0.513}
-    {M7 0.800 10.80  1.000}
+    {M7 0.640 10.80  1.000}
     {M8 2.000  7.20  2.000}
     {M9 2.000  7.20  2.000}
 }
