@@ -31,7 +31,7 @@ hold slack, FF          +6.7 ps       +7.2 ps       0 or more
 static drop, worst      2.74% (VSS)   1.89%         at most 2%
 gate simulation         0 of 22       22 of 22      every run
 mutants, all / control  19/30, 16/20  28/30, 17/20  26/30, 14/20
-coverage, lines/branches 100% / 100%  100% / 100%   90%
+coverage, lines, branch 100%, 100%    100%, 100%    90%
 DRC markers             0             55            0
 placed cells            79,952        78,979        about 84,000
 clock skew              38.0 ps       36.9 ps
