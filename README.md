@@ -53,9 +53,9 @@ timing, power and drop figures are estimates.
 The design is **not signed off**. The last whole run (commit `3539916`)
 passed 27 checks and failed DRC alone, on 55 markers of the rule M7.W.2:
 the M7 straps of the grid had been widened to 0.8 um, past the 0.64 um that
-the rule allows. Commit `741a726` holds them to 0.64 um; `make signoff` of
-that commit is the next run, and the README takes its verdict when it
-ends. `signoff/pending` lists no open item.
+the rule allows. Commit `741a726` holds them to 0.64 um, and a whole
+`make signoff` run of that commit is the next work. `signoff/pending` lists
+no open item.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
 core of 315.306 x 210.330 um (die 319.626 x 214.650 um) that the
