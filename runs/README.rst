@@ -48,6 +48,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 11   run 10, clean checkout        final       32.6       0.0         2.7         0         0      12,229
 12   wider M7, M8 and M9 straps    route       45.1       0.0         7.2         0         0      12,228
 13   run 12, clean checkout        final       44.9       0.0         7.2         0         0      11,985
+14   M7 straps at 0.64 um          final       37.0       0.0         7.3         0         0      12,000
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -57,7 +58,8 @@ sign-off's, without fill and taps), and its whole sign-off run failed only
 the static drop on VSS (2.74%) and, through the bench, gate simulation. Run
 12 widens the top straps for the drop. Run 13 rebuilt it from a clean
 checkout, and its whole sign-off run failed DRC alone, on the M7 straps'
-width; run 14 is that fix.
+width; run 14 is that fix, and its whole sign-off run from a clean checkout
+gave SIGNOFF PASS.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -87,4 +89,5 @@ Record                          Subject
 ``signoff_full1.rst``           first whole sign-off run (run 7)
 ``signoff_full2.rst``           make signoff from a clean checkout (run 11)
 ``signoff_full3.rst``           make signoff with the sized grid (run 13)
+``signoff_full4.rst``           make signoff that passes (run 14)
 ==============================  ====================================================

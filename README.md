@@ -20,42 +20,41 @@ without a unit name) and the SRAM columns in grey. It is drawn by
 ## Targets and results
 
 The figures below come from the whole sign-off run of `make signoff` on a
-clean checkout of commit `3539916` (layout run 13 in
+clean checkout of commit `741a726` (layout run 14 in
 [runs/README.rst](runs/README.rst), record
-[runs/signoff_full3.rst](runs/signoff_full3.rst)), unless a row says
+[runs/signoff_full4.rst](runs/signoff_full4.rst)), unless a row says
 otherwise. Paths through the SRAMs rest on typical-only views, so their
 timing, power and drop figures are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +24.3 ps (func, SS) |
-| Hold, at SS and FF | 0 or more | +7.2 ps (FF), +22.8 ps (SS) |
+| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +12.7 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +7.3 ps (FF), +23.9 ps (SS) |
 | AXI4-Lite clock, 700 MHz from `clk` | synchronous, no asynchronous clock | timed with `clk` as related clocks; crossings check passes |
 | Uncertainty | 20 ps setup, 8 ps hold | in both modes; sign-off's `sdc` check passes |
-| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite | as specified; port skew 19.3 ps |
+| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite | as specified; port skew 11.1 ps |
 | Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.5 ns |
 | Full scan and clock gating | every register a scan flop | 13,195 scan flops in 16 chains, shift simulation passes; 93 clock gates |
-| SLVT share | at most 35% of cells | 10.3% |
-| Utilization and outline | 66% at the start, about 3:2 | 66.2% at the floorplan, 67.9% routed; core 315.306 x 210.330 um (1.499:1), frozen |
+| SLVT share | at most 35% of cells | 8.0% |
+| Utilization and outline | 66% at the start, about 3:2 | 66.2% at the floorplan, 68.0% routed; core 315.306 x 210.330 um (1.499:1), frozen |
 | Pin sides | pixels west; reports, AXI4-Lite, interrupt east | floorplan check passes |
 | Metal | signals M1 to M7, grid on M8 and M9 | routing check passes |
-| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.89% at worst (125.3 mW workload at TT) |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.76% at worst (125.9 mW workload at TT) |
 | Throughput | one group per cycle (1,000 per 1,000 cycles) | 1,000 |
 | Tile update | at most 10 cycles | 8 |
 | Withdrawn shape | no view or instance | none in set-up, netlist, DEF or GDS |
-| DRC, LVS | clean | LVS passes; DRC failed 55 markers of M7.W.2, fixed in `741a726` (see Status) |
+| DRC, LVS | clean | LVS passes; DRC 0 markers |
 | Coverage | 90% of lines and branches | 100% and 100% (two points excluded with reasons) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 78,979 placed, 66,363 synthesized (ORIENTATIONS = 4) |
+| Cells | about 84,000 placed | 78,875 placed, 66,363 synthesized (ORIENTATIONS = 4) |
 
 ## Status
 
-The design is **not signed off**. The last whole run (commit `3539916`)
-passed 27 checks and failed DRC alone, on 55 markers of the rule M7.W.2:
-the M7 straps of the grid had been widened to 0.8 um, past the 0.64 um that
-the rule allows. Commit `741a726` holds them to 0.64 um, and a whole
-`make signoff` run of that commit is the next work. `signoff/pending` lists
-no open item.
+The design is **signed off**: `make signoff` on a clean checkout of commit
+`741a726` ended in `SIGNOFF PASS lieksa_iqd: 28 passed`, and every project
+check of the final layout passed (10 passed, 0 failed). The run before it
+(commit `3539916`) had failed DRC alone, on the M7 straps' width, which
+that commit mends. `signoff/pending` lists no open item.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
 core of 315.306 x 210.330 um (die 319.626 x 214.650 um) that the
@@ -65,7 +64,7 @@ change needs a reason from a report, a review or a failing test.
 Closed: the specification, model, RTL and testbench; constraints by mode;
 the kit set-up without the withdrawn shape; synthesis, floorplan, grid,
 scan, clock trees, routing, GDS and views; the project's checks; CI.
-Open: the whole sign-off run of the DRC fix. Known weaknesses are listed
+Nothing is open. Known weaknesses are listed
 in the run records: five mutant survivors that no port-visible test can
 reach (record `mutants_baseline.rst`), an SRAM clock lead of 37 to 96 ps
 against the plan's 60 ps, and a report-data output path with little
