@@ -102,3 +102,23 @@ oldest word leaves
 The report queue mutant needs a summary word to arrive in the exact cycle
 in which the full queue passes a word, which the bench cannot place from the
 ports. It stays unchecked.
+
+5 Survivors after the boundary probes
+=====================================
+
+With thresholds set from the model's own tile figures, the check caught 28
+of 30 mutants over all modules and 17 of 20 in control logic (runs 13 and
+14). The five survivors are listed below as weaknesses of the bench.
+
+====== ===================================================== ====================================================
+Number Mutant                                                Why no run fails
+====== ===================================================== ====================================================
+1      ``iqd_cluster`` touch_column, one compare bit         a run starting at column 13 takes a new label and
+                                                             merges at column 14, giving the same records
+10     ``iqd_report_queue`` bypass held off                  every word leaves one cycle later; no report
+                                                             latency is specified at the ports
+94     ``iqd_tile_accum`` pipeline gate enable stuck at 1    only power changes: idle sets add zero
+106    ``iqd_report_queue`` entry gate enable without reset  only power changes: entries need no reset
+107    ``iqd_classifier`` last tile not waiting for the      clustering always finishes a marker long before
+       clustering                                            the next row's last tile
+====== ===================================================== ====================================================
