@@ -26,9 +26,10 @@ top_supply_layer = "M9"
 
 # AXI4-Lite clock, clk divided by two
 [[timing.clock]]
-name      = ["axi_clk"]
-modes     = ["func"]
-period_ns = 1.428
+name           = ["axi_clk"]
+modes          = ["func"]
+period_ns      = 1.428
+uncertainty_ns = [0.008, 0.020]
 
 # Core clock at SS, 0.63 V, 100 C
 [[timing.clock]]
@@ -104,3 +105,9 @@ min    = 1000
 [[goal]]
 figure = "bench_tile_update_cycles"
 max    = 10
+
+# Outline frozen at RTL freeze: die of 319.626 x 214.650 um, from 66%
+# utilization of the frozen design at about 3:2
+[[goal]]
+figure = "die_area_um2"
+max    = 68610
