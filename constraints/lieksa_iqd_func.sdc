@@ -19,6 +19,17 @@ create_clock -name axi_clk -period 1428 -waveform {0 714} [get_ports axi_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Crossings between the two clocks. The chip may leave up to 40 ps of skew
+# between the clk and axi_clk ports, in either direction and at each corner,
+# which block timing cannot see. An inter-clock uncertainty replaces the
+# clocks' own on these paths, so each line carries the specified uncertainty
+# plus that allowance.
+set port_skew_allowance 40
+set_clock_uncertainty -from clk     -to axi_clk -setup [expr {20 + $port_skew_allowance}]
+set_clock_uncertainty -from clk     -to axi_clk -hold  [expr {8 + $port_skew_allowance}]
+set_clock_uncertainty -from axi_clk -to clk     -setup [expr {20 + $port_skew_allowance}]
+set_clock_uncertainty -from axi_clk -to clk     -hold  [expr {8 + $port_skew_allowance}]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
