@@ -94,11 +94,12 @@ $(FLOW)/synth/$(TOP).v: $(STAMPS)/synth.hash
 
 # Each stage reads the database of the one before and writes its own, with a
 # DEF beside it for sign-off and the open tools.
-.PHONY: floorplan place cts route
+.PHONY: floorplan place cts route eco
 floorplan: $(FLOW)/floorplan.odb
 place:     $(FLOW)/place.odb
 cts:       $(FLOW)/cts.odb
 route:     $(FLOW)/route.odb
+eco:       $(FLOW)/eco.odb
 
 $(STAMPS)/floorplan.hash: $(FLOW)/synth/$(TOP).v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(ROUTER) floorplan)
@@ -108,7 +109,9 @@ $(STAMPS)/cts.hash: $(FLOW)/place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(ROUTER) cts)
 $(STAMPS)/route.hash: $(FLOW)/cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(ROUTER) route)
-$(STAMPS)/final.hash: $(FLOW)/route.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/eco.hash: $(FLOW)/route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(strip $(ROUTER) eco $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN)))
+$(STAMPS)/final.hash: $(FLOW)/eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(ROUTER) final)
 
 $(FLOW)/%.odb: $(STAMPS)/%.hash
@@ -199,13 +202,15 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/ci_function
 
-ci-flow: kit synth route
+ci-flow: kit synth eco
 
-# The routed layout holds no router violation, open net, unconstrained
-# endpoint, unmatched constraint, illegal macro or loose supply, and no
-# negative slack that signoff/pending does not list.
-check-route: $(FLOW)/route.odb
+# The routed layout, before and after the ECO stage, holds no router
+# violation, open net, unconstrained endpoint, unmatched constraint, illegal
+# macro or loose supply, and no negative slack that signoff/pending does not
+# list.
+check-route: $(FLOW)/eco.odb
 	$(PYTHON) scripts/check_route.py --figures $(REPORTS)/route.figures --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --figures $(REPORTS)/eco.figures --pending signoff/pending
 
 ci-route: check-route
 

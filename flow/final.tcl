@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 set flow_stage    final
-set flow_previous route
+set flow_previous eco
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source $flow_root/flow/report.tcl

@@ -173,12 +173,15 @@ set sram_gate_cell     ICGx5_ASAP7_75t_SL
 set clock_balance_buffer    BUFx4_ASAP7_75t_SL
 set clock_balance_tolerance 10
 
-# Sign-off's hold slack stood within 1 ps of the flow's, and a parent's flat
-# timing reads hold some ps worse than the block alone, so repair keeps 5 ps.
-set hold_margin        5
+# The last hold repair runs on the router's own extraction, before fill and
+# before sign-off extracts the wires again with its own cell views. Sign-off's
+# hold slack has stood within 1 ps of the flow's, so repair keeps 5 ps for that
+# difference. The skew that the chip may leave between the two clock ports is
+# in the constraints, not in this margin.
+set hold_margin        [setting_from_env FLOW_HOLD_MARGIN 5]
 # Sign-off read setup 20 to 30 ps worse than the flow's own estimate, so
 # repair aims that far past the clock.
-set setup_margin       25
+set setup_margin       [setting_from_env FLOW_SETUP_MARGIN 25]
 
 # ------------------------------------------------------------------------------
 # Routing
