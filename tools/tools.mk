@@ -37,15 +37,16 @@ EQ_REFERENCE = $(GATESYN) ref --names verilog --remove-port scan_out
 # EQUIVALENCE runs a job file made from tools/eqcheck.job.
 EQUIVALENCE = $(EQCHECK) --config
 
-# The routed netlist, without the scan outputs, against the RTL. eqcheck
+# The last routed netlist, after the ECO stage, without the scan outputs,
+# against the RTL. eqcheck
 # refuses paths through links and inputs in its working folder, so the proof
 # runs in the real build folder with its inputs in in/.
 .PHONY: equivalence
-equivalence: $(FLOW)/route.odb
+equivalence: $(FLOW)/eco.odb
 	mkdir -p $(FLOW)/equivalence
 	proof=$$(readlink -f $(FLOW)/equivalence); kit=$$(readlink -f $(KIT)); \
 	rm -rf $$proof/in && mkdir -p $$proof/in && \
-	EQ_DATABASE=$(ROOT)/$(FLOW)/route.odb EQ_NETLIST=$$proof/in/netlist.v \
+	EQ_DATABASE=$(ROOT)/$(FLOW)/eco.odb EQ_NETLIST=$$proof/in/netlist.v \
 	    $(ROUTER) tools/eq_netlist.tcl > $$proof/netlist.log 2>&1 && \
 	$(EQ_REFERENCE) --top $(TOP) --lib $$(ls $$kit/lib/asap7sc7p5t_SEQ_LVT_SS_*.lib) \
 	    --lib $$kit/lib/fakeram_256x64.lib --lib $$kit/lib/fakeram7_64x256.lib \
