@@ -88,6 +88,7 @@ package iqd_tb_bench_pkg;
     longint      high_count;
     bit          sweep_done;
     bit          trace_enable;
+    longint      pix_ready_drops;
 
     bit          axi_rst_prev;
     int          axi_parity;
@@ -133,8 +134,13 @@ package iqd_tb_bench_pkg;
     bit          subsequence;
     int          skipped_words;
     bit [63:0]   stall_words [$];
+    bit [63:0]   stall_held [$];
+    int          stall_dropped_before;
+    int          stall_taken;
+    int          stall_taken_begin;
     bit          stall_request;
     bit          release_request;
+    bit          take_request;
     int          dropped_total;
     bit          rpt_waiting;
     bit [63:0]   rpt_held;
@@ -176,6 +182,10 @@ package iqd_tb_bench_pkg;
     function void take_word(bit [63:0] word);
       bit [63:0] want;
       received.push_back(word);
+      if (stalled) begin
+        take_in_stall(word);
+        return;
+      end
       if (expected.size() == 0) begin
         fail($sformatf("unexpected report word %h (%s)", word, describe(word)));
         return;
@@ -214,15 +224,20 @@ package iqd_tb_bench_pkg;
     endfunction
 
     function int words_outstanding();
-      return expected.size() + model.words.size() - model_index + stall_words.size();
+      return expected.size() + model.words.size() - model_index + stall_words.size() + stall_held.size();
     endfunction
 
     // Words not yet taken count as produced during the stall, from an empty
     // queue: the ones that the queue holds were kept, as they would be again.
+    // stall_held is the queue as modelled at the last word taken in the stall,
+    // and stall_words what was produced since.
     function void begin_stall();
       sync_expected();
       stall_words = expected;
       expected.delete();
+      stall_held.delete();
+      stall_dropped_before = 0;
+      stall_taken_begin    = stall_taken;
       stalled = 1'b1;
     endfunction
 
@@ -232,21 +247,56 @@ package iqd_tb_bench_pkg;
       int        dropped;
       stretch = stall_words;
       for (int i = model_index; i < model.words.size(); i++) stretch.push_back(model.words[i]);
-      model.kept_while_stalled(stretch, 0, kept, dropped);
-      return dropped;
+      model.kept_while_stalled(stretch, stall_held.size(), kept, dropped);
+      return stall_dropped_before + dropped;
     endfunction
 
-    function void end_stall();
+    // The queue's loss flag is not carried from one stretch to the next, so a
+    // word may only leave once the words so far end with a summary.
+    function void take_in_stall(bit [63:0] word);
       bit [63:0] kept [$];
+      bit [63:0] want;
       int        dropped;
       while (model_index < model.words.size()) begin
         stall_words.push_back(model.words[model_index]);
         model_index++;
       end
-      model.kept_while_stalled(stall_words, 0, kept, dropped);
-      note($sformatf("stall of %0d words: %0d kept, %0d dropped", stall_words.size(), kept.size(), dropped));
+      if (stall_words.size() > 0 && !stall_words[stall_words.size() - 1][63])
+        fail("a word taken in a stall in the middle of a frame's words is not modelled");
+      model.kept_while_stalled(stall_words, stall_held.size(), kept, dropped);
+      foreach (kept[i]) stall_held.push_back(kept[i]);
+      stall_dropped_before += dropped;
       stall_words.delete();
-      expected      = kept;
+      stall_taken++;
+      if (stall_held.size() == 0) begin
+        fail($sformatf("report word %h (%s) taken in a stall from an empty queue", word, describe(word)));
+        return;
+      end
+      want = stall_held.pop_front();
+      if (word !== want)
+        fail($sformatf("report word %h (%s) taken in a stall, model %h (%s)", word, describe(word), want,
+                       describe(want)));
+    endfunction
+
+    function void end_stall();
+      bit [63:0] kept [$];
+      int        dropped;
+      int        held;
+      while (model_index < model.words.size()) begin
+        stall_words.push_back(model.words[model_index]);
+        model_index++;
+      end
+      held = stall_held.size();
+      model.kept_while_stalled(stall_words, held, kept, dropped);
+      dropped += stall_dropped_before;
+      note($sformatf("stall of %0d words: %0d taken during it, %0d kept, %0d dropped",
+                     stall_taken - stall_taken_begin + held + kept.size() + dropped, stall_taken - stall_taken_begin,
+                     held + kept.size(), dropped));
+      foreach (kept[i]) stall_held.push_back(kept[i]);
+      expected = stall_held;
+      stall_words.delete();
+      stall_held.delete();
+      stall_dropped_before = 0;
       dropped_total += dropped;
       if (dropped > loss_baseline) loss_expected = 1'b1;
       loss_baseline = 0;
@@ -333,6 +383,8 @@ package iqd_tb_bench_pkg;
         for (int i = 0; i < 7; i++) event_snapshot[i] = model.events[i];
         expected.delete();
         stall_words.delete();
+        stall_held.delete();
+        stall_dropped_before = 0;
         model_index    = model.words.size();
         commit_pending = 1'b0;
         sweep_done     = 1'b0;
@@ -341,8 +393,10 @@ package iqd_tb_bench_pkg;
       end
       if (rst_prev && high_count >= 1 && high_count <= 258 && bus.pix_ready !== 1'b0)
         fail($sformatf("pix_ready is 1 after edge %0d of the clearing sweep", high_count));
-      if (rst_prev && high_count >= 259 && bus.pix_ready !== 1'b1)
+      if (rst_prev && high_count >= 259 && bus.pix_ready !== 1'b1) begin
         fail($sformatf("pix_ready is 0 after edge %0d out of reset", high_count));
+        pix_ready_drops++;
+      end
       if (rst_prev && high_count == 259 && !sweep_done) begin
         sweep_done  = 1'b1;
         if (trace_enable) iqd_sram_trace_pkg::recording = 1'b1;
@@ -495,8 +549,9 @@ package iqd_tb_bench_pkg;
           sticky_expected[i] = 1'b0;
           event_snapshot[i]  = model.events[i];
         end
-        loss_expected = 1'b0;
-        loss_baseline = stalled ? stall_dropped() : 0;
+        loss_expected  = 1'b0;
+        loss_baseline  = stalled ? stall_dropped() : 0;
+        commit_pending = 1'b0;
       end
       axi_rst_prev = axi_rst_now;
     endfunction
@@ -516,7 +571,10 @@ package iqd_tb_bench_pkg;
         end_stall();
         release_request = 1'b0;
       end
-      if (!stalled) begin
+      if (stalled) begin
+        bus.rpt_ready = take_request;
+        take_request  = 1'b0;
+      end else begin
         case (ready_mode)
           1: begin
             if (ready_low_run > 0) begin
@@ -553,6 +611,12 @@ package iqd_tb_bench_pkg;
     task release_reports();
       release_request = 1'b1;
       wait (!stalled);
+    endtask
+
+    // rpt_ready high for one cycle of a stall
+    task take_one_word();
+      take_request = 1'b1;
+      wait (!take_request);
     endtask
 
     // =========================================================================
@@ -1668,7 +1732,161 @@ package iqd_tb_bench_pkg;
       frame = sixteen_region_frame(1);
       send_frame(frame);
       drain();
+      check_status("after the two-frame stall");
+
+      // Three whole frames with rpt_ready low, then with one word taken in the third
+      stall_three_frames('{3, 4, 5}, 1'b0);
+      stall_three_frames('{6, 7, 0}, 1'b1);
       check_status("backpressure");
+    endtask
+
+    // Region words and summaries of one frame received since mark; region
+    // words must come in index order
+    function void frame_words(input int mark, input int camera, input int number, input string where,
+                              output int regions, output int summaries, output bit [63:0] summary);
+      regions   = 0;
+      summaries = 0;
+      summary   = 64'b0;
+      for (int i = mark; i < received.size(); i++) begin
+        if (received[i][62:60] != 3'(camera) || received[i][59:52] != 8'(number)) continue;
+        if (received[i][63]) begin
+          summaries++;
+          summary = received[i];
+        end else begin
+          if (received[i][51:48] != 4'(regions))
+            fail($sformatf("%s: camera %0d frame %0d word %0d is %s", where, camera, number, regions,
+                           describe(received[i])));
+          regions++;
+        end
+      end
+    endfunction
+
+    function void check_summary(bit [63:0] word, int sent, int found, int flagged, bit loss, string where);
+      if (word[51:47] != 5'(sent) || word[46:39] != 8'(found) || word[38:30] != 9'(flagged)
+          || word[29] || word[28] || word[27] != loss)
+        fail($sformatf("%s: %s, expected sent %0d found %0d flagged %0d loss %0d", where, describe(word), sent,
+                       found, flagged, loss));
+    endfunction
+
+    // Three frames of 16 regions, 17 words each, against a queue of 34: the
+    // first two are kept whole, and every word of the third is dropped, its
+    // summary included. With one word taken while the third frame streams, in
+    // a gap between word productions, the third frame's summary finds the
+    // free entry and carries LOSS, while its region words still need two.
+    task stall_three_frames(int cameras [3], bit take_one);
+      iqd_tb_frame frame;
+      string       where;
+      int          numbers [3];
+      int          number;
+      int          flagged;
+      int          mark;
+      int          dropped;
+      int          taken;
+      int          regions;
+      int          summaries;
+      bit [63:0]   summary;
+      bit [31:0]   value;
+      longint      drops;
+      longint      start;
+      longint      finish;
+      longint      third_start;
+      int          counts [16][256];
+      bit [127:0]  history;
+
+      if (take_one) where = "stall with one word taken";
+      else where = "stall of three frames";
+      drain();
+      check_status({where, ", before"});
+
+      mark    = received.size();
+      dropped = dropped_total;
+      taken   = stall_taken;
+      drops   = pix_ready_drops;
+      stall_reports();
+      start = cycle;
+      for (int i = 0; i < 3; i++) begin
+        frame      = sixteen_region_frame(cameras[i]);
+        numbers[i] = model.frame_counter[cameras[i]];
+        if (i == 2 && take_one) begin
+          third_start = groups_accepted;
+          fork
+            send_frame(frame);
+            begin
+              wait (groups_accepted >= third_start + 600);
+              take_one_word();
+            end
+          join
+        end else begin
+          send_frame(frame);
+        end
+      end
+      flagged = $countones(frame.dark_tiles);
+      idle_pixels(1200);
+      finish = cycle;
+      release_reports();
+      drain();
+
+      // Words shown once rpt_ready is high
+      if (stall_taken - taken != int'(take_one))
+        fail($sformatf("%s: %0d words taken during the stall", where, stall_taken - taken));
+      if (received.size() - mark != (take_one ? 35 : 34))
+        fail($sformatf("%s: %0d words after the stall", where, received.size() - mark));
+      if (received.size() > mark
+          && (received[mark][63] || received[mark][62:60] != 3'(cameras[0]) || received[mark][51:48] != 4'd0))
+        fail($sformatf("%s: first word %s", where, describe(received[mark])));
+      if (dropped_total - dropped != (take_one ? 16 : 17))
+        fail($sformatf("%s: %0d words dropped", where, dropped_total - dropped));
+      for (int i = 0; i < 2; i++) begin
+        frame_words(mark, cameras[i], numbers[i], where, regions, summaries, summary);
+        if (regions != 16 || summaries != 1)
+          fail($sformatf("%s: camera %0d frame %0d shows %0d region words and %0d summaries", where, cameras[i],
+                         numbers[i], regions, summaries));
+        else
+          check_summary(summary, 16, 16, flagged, 1'b0, where);
+      end
+      frame_words(mark, cameras[2], numbers[2], where, regions, summaries, summary);
+      if (regions != 0 || summaries != int'(take_one))
+        fail($sformatf("%s: third frame shows %0d region words and %0d summaries", where, regions, summaries));
+      if (take_one && summaries == 1) check_summary(summary, 16, 16, flagged, 1'b1, {where, ", third frame"});
+      note($sformatf("%s: camera %0d frame %0d shows %0d region words and %s", where, cameras[2], numbers[2],
+                     regions, summaries > 0 ? describe(summary) : "no summary"));
+
+      axi_read(ADDR_STATUS, value);
+      if (value !== 32'h0001_0015)
+        fail($sformatf("%s: STATUS %h, expected FRAME_DONE, REGION, LOSS and CORE_READY", where, value));
+      check_status(where);
+
+      // pix_ready and the histories ran on through the stall
+      if (pix_ready_drops != drops) fail($sformatf("%s: pix_ready fell in %0d cycles", where, pix_ready_drops - drops));
+      iqd_sram_trace_pkg::history_counts(longint'(start), longint'(finish), counts);
+      foreach (cameras[i]) begin
+        for (int address = 0; address < 256; address++) begin
+          if (counts[2 * cameras[i]][address] != 1 || counts[2 * cameras[i] + 1][address] != 1)
+            fail($sformatf("%s: camera %0d tile %0d history written %0d and %0d times", where, cameras[i], address,
+                           counts[2 * cameras[i]][address], counts[2 * cameras[i] + 1][address]));
+          history = model.history(cameras[i], address / 16, address % 16);
+          if (!history[68]) fail($sformatf("model: camera %0d tile %0d has no reference after the stall", cameras[i],
+                                           address));
+        end
+      end
+
+      // The third camera's next frame reads clean: LOSS of a summary word
+      // counts the frame's own drops only
+      mark   = received.size();
+      number = model.frame_counter[cameras[2]];
+      send_frame(sixteen_region_frame(cameras[2]));
+      drain();
+      frame_words(mark, cameras[2], number, where, regions, summaries, summary);
+      if (number != (numbers[2] + 1) % 256) fail($sformatf("%s: next frame number %0d", where, number));
+      if (regions != 16 || summaries != 1)
+        fail($sformatf("%s: next frame shows %0d region words and %0d summaries", where, regions, summaries));
+      else
+        check_summary(summary, 16, 16, flagged, 1'b0, {where, ", next frame"});
+      note($sformatf("%s: next frame of camera %0d: %s", where, cameras[2], describe(summary)));
+      axi_read(ADDR_STATUS, value);
+      if (value !== 32'h0001_0005)
+        fail($sformatf("%s, next frame: STATUS %h, expected FRAME_DONE, REGION and CORE_READY", where, value));
+      check_status({where, ", next frame"});
     endtask
 
     // =========================================================================
@@ -2226,6 +2444,200 @@ package iqd_tb_bench_pkg;
       axi_write(ADDR_STATUS, 32'h7F);
       check_registers("resets");
       check_status("resets");
+
+      // One domain's reset alone after an odd and an even number of commits,
+      // then with the last commit still pending
+      reset_alone(1'b0, 3, 1'b0);
+      reset_alone(1'b0, 2, 1'b0);
+      reset_alone(1'b1, 3, 1'b0);
+      reset_alone(1'b1, 2, 1'b0);
+      reset_alone(1'b0, 3, 1'b1);
+      reset_alone(1'b1, 3, 1'b1);
+      check_registers("resets alone");
+      check_status("resets alone");
+    endtask
+
+    // =========================================================================
+    // One domain's reset and the commit toggle
+    // =========================================================================
+
+    bit read_traffic_run;
+
+    task read_traffic();
+      bit [31:0] value;
+      while (read_traffic_run) begin
+        case (random_range(0, 3))
+          0: axi_read(ADDR_ID, value);
+          1: axi_read(ADDR_STATUS, value);
+          2: axi_read(ADDR_GEOMETRY, value);
+          default: axi_read(ADDR_CLASS_ENABLE, value);
+        endcase
+      end
+    endtask
+
+    // The last set of a sequence flags dark tiles; the earlier ones turn
+    // every class off at other widths
+    function params_t sequence_set(int index, int count);
+      params_t p;
+      p = blockage_params();
+      if (index < count - 1) begin
+        p.class_enable = 0;
+        p.width        = 576 + 64 * index;
+      end
+      return p;
+    endfunction
+
+    function bit [63:0] last_summary(input int mark, input int camera, output bit found);
+      bit [63:0] word;
+      found = 1'b0;
+      word  = 64'b0;
+      for (int i = mark; i < received.size(); i++) begin
+        if (received[i][63] && received[i][62:60] == 3'(camera)) begin
+          found = 1'b1;
+          word  = received[i];
+        end
+      end
+      return word;
+    endfunction
+
+    // A drain ends on the model's word count, which a wrong stream can meet
+    // before the block's own summary has come
+    task wait_summary(input int mark, input int camera, output bit [63:0] word, output bit found);
+      int waited;
+      waited = 0;
+      word   = last_summary(mark, camera, found);
+      while (!found && waited < 2000) begin
+        next_drive_point();
+        waited++;
+        word = last_summary(mark, camera, found);
+      end
+    endtask
+
+    // The staging registers hold a set that no shadow set should take, so a
+    // commit created by the reset shows in the next frame. After the core
+    // reset the active set gives 3840 x 2160, so a 512-pixel frame must abort
+    // at its first pix_eol.
+    task reset_alone(bit core, int commits, bit leave_pending);
+      params_t     p;
+      params_t     last;
+      params_t     staged;
+      params_t     later;
+      iqd_tb_frame frame;
+      string       where;
+      bit [31:0]   value;
+      bit [63:0]   summary;
+      bit          found;
+      bit          taken;
+      int          applied;
+      int          mark;
+      longint      start;
+
+      where = $sformatf("reset alone after %0d commits", commits);
+      if (core) where = {"core ", where};
+      else where = {"register block ", where};
+      if (leave_pending) where = {where, ", the last pending"};
+
+      // Both domains from reset, so the toggle starts at 0
+      fork
+        core_reset(2, 0);
+        axi_reset(2);
+      join
+      wait_sweep();
+      active = reset_params();
+
+      // Commits, each taken by a start of frame
+      applied = commits_applied;
+      for (int i = 0; i < commits - int'(leave_pending); i++) begin
+        p = sequence_set(i, commits);
+        write_params(p);
+        commit();
+        wait_cycles(4);
+        scenario(SCENARIO_SHORT, cycle + 10);
+        active = p;
+        drain();
+      end
+      check_status({where, ", commits taken"});
+
+      // Reset in mid-frame with reads in flight, the last commit written
+      // during the frame when it is left pending
+      last          = sequence_set(commits - 1, commits);
+      staged        = blockage_params();
+      staged.width  = core ? 512 : 576;
+      staged.height = core ? 64 : 80;
+      staged.clip_low = 20;
+      frame = make_frame(6);
+      mark_tiles(frame, 1, 2, 4);
+      start            = groups_accepted;
+      read_traffic_run = 1'b1;
+      fork
+        read_traffic();
+        send_frame(frame);
+        begin
+          if (leave_pending) begin
+            wait (groups_accepted >= start + 1500);
+            write_params(last);
+            commit();
+          end
+          write_params(staged);
+          wait (groups_accepted >= start + 5000);
+          if (core) begin
+            core_reset(2, commits % 2);
+            wait_sweep();
+          end else begin
+            wait (r_pending);
+            axi_reset(2);
+          end
+          read_traffic_run = 1'b0;
+        end
+      join
+      if (commits_applied != applied + commits)
+        fail($sformatf("%s: %0d commits applied", where, commits_applied - applied));
+      drain();
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b0) fail($sformatf("%s: STATUS %h after the reset", where, value));
+      check_status({where, ", after the reset"});
+
+      // Next frame: a pending commit survives the register block reset only
+      active = last;
+      taken  = !core && leave_pending;
+      mark   = received.size();
+      frame  = make_frame(4);
+      mark_tiles(frame, 3, 2, 5);
+      send_frame(frame);
+      drain();
+      wait_summary(mark, 4, summary, found);
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b0 || value[EVENT_COMMIT_TAKEN] !== taken)
+        fail($sformatf("%s: STATUS %h after the next frame", where, value));
+      if (!found)
+        fail($sformatf("%s: no summary of the next frame", where));
+      else if (core && (!summary[28] || summary[51:47] != 5'd0))
+        fail($sformatf("%s: next frame not run under the register reset values: %s", where, describe(summary)));
+      else if (!core && (summary[28] || summary[51:47] == 5'd0))
+        fail($sformatf("%s: next frame not run under the last committed set: %s", where, describe(summary)));
+      check_status({where, ", next frame"});
+
+      // A commit after the reset acts once
+      later              = core ? staged : last;
+      later.class_enable = core ? later.class_enable : 0;
+      if (!core) write_params(later);
+      commit();
+      wait_cycles(6);
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b1) fail($sformatf("%s: STATUS %h after a further commit", where, value));
+      active = later;
+      mark   = received.size();
+      frame  = make_frame(5);
+      mark_tiles(frame, 3, 2, 5);
+      send_frame(frame);
+      drain();
+      wait_summary(mark, 5, summary, found);
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b0 || value[EVENT_COMMIT_TAKEN] !== 1'b1)
+        fail($sformatf("%s: STATUS %h after the further commit's frame", where, value));
+      if (!found || summary[28] || (summary[51:47] == 5'd0) == core)
+        fail($sformatf("%s: frame of the further commit: %s", where, found ? describe(summary) : "no summary"));
+      check_status({where, ", further commit"});
     endtask
 
     // =========================================================================
@@ -2401,6 +2813,12 @@ package iqd_tb_bench_pkg;
       skipped_words  = 0;
       stall_request  = 1'b0;
       release_request = 1'b0;
+      take_request   = 1'b0;
+      stall_taken    = 0;
+      stall_taken_begin = 0;
+      stall_dropped_before = 0;
+      pix_ready_drops = 0;
+      read_traffic_run = 1'b0;
       dropped_total  = 0;
       rpt_waiting    = 1'b0;
       rpt_held       = 64'b0;
