@@ -142,11 +142,12 @@ $(FLOW)/final/$(TOP).gds: $(STAMPS)/gds.hash
 	@tail -1 $(FLOW)/merge_gds.log
 
 views: $(FLOW)/final/$(TOP).gds
-	@mkdir -p $(FLOW)/views
+	rm -rf $(FLOW)/views && mkdir -p $(FLOW)/views
 	$(FLOW_ENV) VIEW_CORNER=slow $(ROUTER) flow/views.tcl > $(FLOW)/views_slow.log 2>&1
 	$(FLOW_ENV) VIEW_CORNER=fast $(ROUTER) flow/views.tcl > $(FLOW)/views_fast.log 2>&1
+	$(FLOW_ENV) VIEW_MODE=func $(ROUTER) flow/views.tcl > $(FLOW)/views_func.log 2>&1
+	$(FLOW_ENV) VIEW_MODE=shift $(ROUTER) flow/views.tcl > $(FLOW)/views_shift.log 2>&1
 	cp $(FLOW)/final/$(TOP).gds $(FLOW)/final/$(TOP).v $(FLOW)/final/$(TOP).spef $(FLOW)/views/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/views/
 	@ls -l $(FLOW)/views
 
 # ------------------------------------------------------------------------------

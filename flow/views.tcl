@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
-# views.tcl     hand-off LEF and Liberty of the final layout
+# views.tcl     hand-off LEF, Liberty and constraints of the final layout
 # ------------------------------------------------------------------------------
 #
 # One session for each corner (VIEW_CORNER slow or fast), since a session with
-# several corners gives the fast view the slow clock-to-output.
+# several corners gives the fast view the slow clock-to-output, and one for the
+# constraints of each mode (VIEW_MODE func or shift).
 
 source [file dirname [info script]]/settings.tcl
 
@@ -20,17 +21,38 @@ foreach flavour {LVT SLVT} {
 foreach lib $macro_libs { read_liberty $lib }
 read_db $build_dir/final.odb
 
+# The hand-off constraints of a mode are written by the timer from the
+# committed SDC, so that they hold plain numbers and reference pins and need
+# none of the scripts that the SDC sources.
+set mode [setting_from_env VIEW_MODE ""]
+if {$mode ne ""} {
+    set ::clock_tree_built 1
+    read_sdc [dict get [list func $sdc_func shift $sdc_shift] $mode]
+    set_propagated_clock [all_clocks]
+    set written $view_dir/${design}_$mode.sdc
+    write_sdc -no_timestamp $written.body
+    set body [read [set file [open $written.body]]]
+    close $file
+    set out [open $written w]
+    puts $out "# $design constraints of the $mode mode, written from the layout by flow/views.tcl"
+    puts $out "set_units -time ps -capacitance fF"
+    puts -nonewline $out $body
+    close $out
+    file delete $written.body
+    exit
+}
+
 # The model is written from the functional constraints without their driving
 # cells, which would otherwise count the clock port's driver into every arc.
 set text [read [set file [open $sdc_func]]]
 close $file
-set copy [open $view_dir/constraints_without_drivers.sdc w]
+set copy [open $build_dir/views_constraints_without_drivers.sdc w]
 foreach line [split $text \n] {
     if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }
 }
 close $copy
 set ::clock_tree_built 1
-read_sdc $view_dir/constraints_without_drivers.sdc
+read_sdc $build_dir/views_constraints_without_drivers.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final/$design.spef
 

@@ -1,34 +1,12 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# timing_summary.py     worst paths, port groups and crossings from sign-off
+# timing_summary.py     worst endpoints and clock arrivals from sign-off
 # ------------------------------------------------------------------------------
 
 import argparse
-import fnmatch
 import re
 import sys
 from pathlib import Path
-
-# Port groups of the functional mode, in the order of the interface tables
-OUTPUT_GROUPS = [
-    ("rpt_*",     ["rpt_valid", "rpt_data*"]),
-    ("pix_ready", ["pix_ready"]),
-    ("s_axi_*",   ["s_axi_*"]),
-    ("irq",       ["irq"]),
-    ("scan_out",  ["scan_out*"]),
-]
-INPUT_GROUPS = [
-    ("pix_*",     ["pix_*"]),
-    ("rpt_ready", ["rpt_ready"]),
-    ("s_axi_*",   ["s_axi_*"]),
-    ("axi_rst_n", ["axi_rst_n"]),
-    ("rst_n",     ["rst_n"]),
-    ("scan_in",   ["scan_in*"]),
-]
-AXI_PORTS = ["s_axi_*", "irq", "axi_rst_n"]
-
-# scan_en is held at 0 by case analysis in the functional mode, so it starts no
-# timed path there and has no group.
 
 CORNERS = {"setup": "SS", "hold": "FF"}
 
@@ -39,11 +17,6 @@ class SummaryError(Exception):
 
 def port_name(pin):
     return "/" not in pin
-
-
-def matches(name, patterns):
-    base = name.split("[")[0]
-    return any(fnmatch.fnmatchcase(name, p) or fnmatch.fnmatchcase(base, p) for p in patterns)
 
 
 def instance(pin):
@@ -98,13 +71,6 @@ def read_table(path):
     return slacks, sinks
 
 
-def clock_of(pin, sinks):
-    if port_name(pin):
-        return "axi_clk" if matches(pin, AXI_PORTS) else "clk"
-    entry = sinks.get(instance(pin))
-    return entry[0] if entry else None
-
-
 def table(title, header, rows):
     widths = [max(len(str(r[i])) for r in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
@@ -131,43 +97,6 @@ def summarize(out_dir, modes, count):
                            [[f"{r['slack']:.1f}", r["start"], r["end"],
                              f"{unit(r['start'])} to {unit(r['end'])}"] for r in rows])
 
-    # Port groups and crossings in the functional mode
-    for check in ("setup", "hold"):
-        corner = CORNERS[check]
-        slacks, sinks = tables[("func", corner)]
-        delay = "max" if check == "setup" else "min"
-        rows = []
-        for direction, groups, side in (("out", OUTPUT_GROUPS, "end"), ("in", INPUT_GROUPS, "start")):
-            for name, patterns in groups:
-                found = [r for r in slacks[delay] if port_name(r[side]) and matches(r[side], patterns)]
-                if not found:
-                    raise SummaryError(f"no {check} path of port group {name} ({direction}) at {corner}")
-                worst = min(found, key=lambda r: r["slack"])
-                rows.append([f"{name} ({direction})", f"{worst['slack']:.1f}", worst[side],
-                             worst["start"] if side == "end" else worst["end"]])
-        lines += table(f"Port groups, worst {check} slack, func at {corner}",
-                       ["group", "slack (ps)", "port", "register"], rows)
-
-        rows = []
-        for launch, capture in (("clk", "axi_clk"), ("axi_clk", "clk")):
-            found = []
-            for r in slacks[delay]:
-                if port_name(r["start"]) or port_name(r["end"]):
-                    continue
-                start_clock = clock_of(r["start"], sinks)
-                end_clock = clock_of(r["end"], sinks)
-                if start_clock is None or end_clock is None:
-                    continue
-                if start_clock == launch and end_clock == capture:
-                    found.append(r)
-            if not found:
-                raise SummaryError(f"no {check} crossing from {launch} to {capture} at {corner}")
-            worst = min(found, key=lambda r: r["slack"])
-            rows.append([f"{launch} to {capture}", len(found), f"{worst['slack']:.1f}",
-                         worst["start"], worst["end"]])
-        lines += table(f"Crossings, worst {check} slack, func at {corner}",
-                       ["direction", "endpoints", "slack (ps)", "start", "end"], rows)
-
     # Register clock arrivals
     rows = []
     for corner in ("SS", "FF"):
@@ -185,7 +114,7 @@ def summarize(out_dir, modes, count):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Summary tables from a sign-off timing run")
+    parser = argparse.ArgumentParser(description="Worst endpoints and register clock arrivals of a sign-off timing run")
     parser.add_argument("--run", required=True, help="output folder of the sign-off run")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--count", type=int, default=10)
