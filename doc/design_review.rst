@@ -92,31 +92,56 @@ covers it, with its result where it is a figure.
 2 Second review
 ===============
 
-A second reading of the plan against the requirements gave three more cases.
-Each was settled in the specification and the reference model before the
-RTL was written.
+A second reading of the plan and of the frozen design against the
+requirements gave six more cases. The first three were settled in the
+specification and the reference model before the RTL was written, and the
+last three after the RTL freeze. The table gives each case with its fix, or
+the reason for none, the bench run or layout run that covers it and its
+result.
 
 .. list-table:: Findings of the second review
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 5 27 7 25 16 20
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
+     - Result
    * - S1
      - 16 single tiles close first, and a blockage of half the image that closes last is only counted.
      - serious
      - The first 15 regions are sent as they close, and later ones merge into a 16th record sent before the summary.
      - ``test=regions``
+     - passes
    * - S2
      - A frame truncated inside a tile row leaves its open regions to the next camera's frame, which gets no summary.
      - serious
      - An abort sends clustering an end-of-frame event behind the last completed row, and the context's error bit is kept until the swap.
      - ``test=malformed``
+     - passes
    * - S3
      - A second commit, or one during the last tile row of a frame, overwrites a set still in use.
      - serious
      - Three shadow sets, and a commit goes to the set that neither the frame in progress nor either buffer uses.
      - ``test=commit``
+     - passes
+   * - S4
+     - A reset of one domain alone clears its side of the commit toggle, so the core creates a commit or loses one, depending on the toggle's parity.
+     - serious
+     - None needed. The core's copy of the toggle follows it without reset, and a toggle change is not acted on while the register block is in reset (block specification, Section 8.1).
+     - ``test=resets``: each reset alone after an odd and an even number of commits, and with a commit pending, each followed by a frame checked against the model and a read of ``STATUS``
+     - passes: no commit is created, a pending commit survives the register block's reset and is discarded by the core reset, as the interface specification states
+   * - S5
+     - The chip cannot deliver ``clk`` and ``axi_clk`` 320 um apart with no skew, and a crossing that holds by 5 ps in the block fails by 35 ps with ``axi_clk`` 40 ps late.
+     - serious
+     - The functional constraints carry 40 ps of skew between the clock ports as inter-clock uncertainty in both directions (60 ps setup, 48 ps hold), and the integration notes give it as the largest skew that the chip may leave.
+     - sign-off timing of layout runs 14 and 15, and the crossing report of each
+     - worst crossing hold at FF, ``clk`` to ``axi_clk`` and back: +30.9 and +23.4 ps in run 14, -9.1 and -16.6 ps on the same layout with the allowance, +43.9 and +22.2 ps in run 15
+   * - S6
+     - A full report queue drops the summary word that should record the loss.
+     - minor
+     - None in the design. The specification states that the monitor finds the frame from the per-camera ``FRAME`` numbers and ``STATUS.LOSS``.
+     - ``test=backpressure``: ``rpt_ready`` low through three frames of 16 regions, then with one word taken during the third frame
+     - passes; known weakness: the summary of the frame after the dropped one reads without the loss flag

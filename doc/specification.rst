@@ -304,6 +304,17 @@ the loss, and the sticky status bit ``LOSS`` is set. A dropped summary is
 recorded by ``LOSS`` alone. A word that arrives in the cycle in which the
 oldest word leaves sees the occupancy from before that cycle.
 
+The loss flag of the summary word covers the words of its own frame only.
+It is cleared whenever a summary word arrives, queued or dropped, so the
+summary of the frame after a dropped one reads without the flag unless that
+frame lost words of its own. The monitor finds a frame whose summary was
+dropped from the frame numbers. Every frame of a camera takes the next
+``FRAME`` value of that camera (Section 6.2), so a summary whose ``FRAME`` is
+more than one past the last summary of its camera (modulo 256) shows that the
+frames between lost their summaries, and ``STATUS.LOSS`` is set as well.
+The counters start at 0 after the core reset, so a camera's first summary
+after it with ``FRAME`` above 0 shows the same.
+
 6 Contexts and frame handling
 =============================
 
@@ -417,6 +428,12 @@ no synchronizer, and each crossing event is seen exactly once.
   pulse. While the register block is in reset the core follows the toggle
   without acting on it.
 * A sticky status bit that is set and cleared in the same cycle stays set.
+
+The chip may leave up to 40 ps of skew between the ``clk`` and ``axi_clk``
+ports, in either direction, at SS and at FF. Block timing sees only the
+trees inside the block, so the functional constraints time every crossing
+with the specified uncertainty plus that allowance, 60 ps for setup and 48 ps
+for hold in both directions.
 
 8.2 Resets
 ----------
