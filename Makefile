@@ -226,7 +226,8 @@ signoff: clean
 	$(MAKE) final views
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW)/final/$(TOP).def --out $(BUILD)/layout.png
 	$(PYTHON) scripts/run_steps.py check-floorplan check-withdrawn check-route check-vt check-scan \
-	    check-clocks check-xcheck-netlist check-selftest check-selftest-layout signoff-run
+	    check-clocks check-views check-xcheck-netlist check-selftest check-selftest-layout \
+	    check-selftest-views signoff-run
 
 .PHONY: signoff-run
 signoff-run:

@@ -57,4 +57,8 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/final/$design.spef
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
-if {$corner eq "slow"} { write_abstract_lef $view_dir/$design.lef }
+# The clock ports are marked as clocks in the abstract, as a chip flow expects.
+if {$corner eq "slow"} {
+    foreach port {clk axi_clk} { [[ord::get_db_block] findBTerm $port] setSigType CLOCK }
+    write_abstract_lef $view_dir/$design.lef
+}

@@ -193,3 +193,120 @@ check-selftest: check-selftest-xcheck check-selftest-vt
 # The scan and clock self-tests need the final layout, so make signoff runs them.
 .PHONY: check-selftest-layout
 check-selftest-layout: check-selftest-scan check-selftest-clocks
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR       ?= $(CHECKS_FLOW)/views
+VIEWS_INTERFACE ?= doc/interface.rst
+VIEWS_FILES     := lieksa_iqd.lef lieksa_iqd_slow.lib lieksa_iqd_fast.lib lieksa_iqd_func.sdc
+
+# The mean clock arrivals come from the functional clock reports of check-clocks.
+VIEWS_CLOCK_REPORTS ?= $(CHECKS_DIR)
+VIEWS_CLOCK_FILES   := clock_func_SS.txt clock_func_FF.txt
+
+# $(call check_views,VIEW_FOLDER,INTERFACE,CLOCK_REPORT_FOLDER,WORK_FOLDER) leaves its log in the work folder.
+check_views = mkdir -p $(4) && VIEWS_DIR=$(1) VIEWS_INTERFACE=$(2) VIEWS_CLOCK_REPORTS=$(3) VIEWS_WORK=$(4) \
+              timeout 600 $(OPENROAD) -no_init -threads 1 -exit scripts/check_views.tcl > $(4)/check_views.log 2>&1
+
+# The banner of the timer is left out of the printed log.
+show_views = awk '/^Outline/ {show = 1} show || /^check_views:/' $(1)
+
+.PHONY: check-views check-selftest-views
+
+check-views:
+	$(call require,$(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_INTERFACE) \
+	    $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)),check_views)
+	@status=0; $(call check_views,$(VIEWS_DIR),$(VIEWS_INTERFACE),$(VIEWS_CLOCK_REPORTS),$(CHECKS_DIR)/views) || status=$$?; \
+	    $(call show_views,$(CHECKS_DIR)/views/check_views.log); \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(CHECKS_DIR)/views/check_views.log)" != "check_views: PASS" ]; then \
+	        echo "check_views: failed (status $$status), see $(CHECKS_DIR)/views/check_views.log"; exit 1; \
+	    fi
+
+# Each case copies the views, breaks one thing and names the message that the
+# check must give. The unbroken copy must not give it.
+VIEWS_SELFTEST := $(CHECKS_DIR)/selftest/views
+VIEWS_CASES    := pin_moved pin_missing clock_attribute setup_raised hold_raised related_clock output_late \
+                  output_early missing_file bad_table bad_clock_report stale_clock_report
+
+check-selftest-views:
+	$(call require,$(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_INTERFACE) \
+	    $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)),check_views)
+	rm -rf $(VIEWS_SELFTEST)
+	@for case in base $(VIEWS_CASES); do \
+	    mkdir -p $(VIEWS_SELFTEST)/$$case/views; \
+	    cp -p $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_SELFTEST)/$$case/views/; \
+	    cp $(VIEWS_INTERFACE) $(VIEWS_SELFTEST)/$$case/interface.rst; \
+	done
+
+	cd $(VIEWS_SELFTEST)/pin_moved && awk \
+	    '/^  SIZE / {width = $$2} /^  PIN pix_valid$$/ {pin = 1} /^  END pix_valid$$/ {pin = 0} \
+	     pin && $$1 == "RECT" {$$2 = width - ($$4 - $$2); $$4 = width; $$0 = "        " $$0} {print}' \
+	    views/lieksa_iqd.lef > moved.lef && mv moved.lef views/lieksa_iqd.lef
+	echo 'port pix_valid lies on the east edge of the LEF, expected west' > $(VIEWS_SELFTEST)/pin_moved/expected
+
+	cd $(VIEWS_SELFTEST)/pin_missing && sed -i '/^  PIN irq$$/,/^  END irq$$/d' views/lieksa_iqd.lef
+	echo 'port irq is missing from the LEF' > $(VIEWS_SELFTEST)/pin_missing/expected
+
+	cd $(VIEWS_SELFTEST)/clock_attribute && sed -i '/^    pin("clk") {/,/^    }/{/^ *clock : true;/d}' views/lieksa_iqd_slow.lib
+	echo 'clk is not a clock in the slow Liberty' > $(VIEWS_SELFTEST)/clock_attribute/expected
+
+	cd $(VIEWS_SELFTEST)/setup_raised && awk \
+	    '/^    pin\(/ {pin = /"pix_valid"/} pin && /timing_type : setup_rising/ {setup = 1} /^      }/ {setup = 0} \
+	     setup && /^ (values\(|")/ {gsub(/-?[0-9]+(\.[0-9]+)?/, "500")} {print}' \
+	    views/lieksa_iqd_slow.lib > raised.lib && mv raised.lib views/lieksa_iqd_slow.lib
+	echo 'pix_valid setup 500.0 ps at slow is above' > $(VIEWS_SELFTEST)/setup_raised/expected
+
+	cd $(VIEWS_SELFTEST)/hold_raised && awk \
+	    '/^    pin\(/ {pin = /"pix_valid"/} pin && /timing_type : hold_rising/ {hold = 1} /^      }/ {hold = 0} \
+	     hold && /^ (values\(|")/ {gsub(/-?[0-9]+(\.[0-9]+)?/, "400")} {print}' \
+	    views/lieksa_iqd_fast.lib > raised.lib && mv raised.lib views/lieksa_iqd_fast.lib
+	echo 'pix_valid hold 400.0 ps at fast is above' > $(VIEWS_SELFTEST)/hold_raised/expected
+
+	cd $(VIEWS_SELFTEST)/output_early && awk \
+	    '/^    pin\(/ {pin = /"irq"/} pin && /cell_(rise|fall)\(/ {delay = 1} /^        }/ {delay = 0} \
+	     delay && /^ (values\(|")/ {gsub(/-?[0-9]+(\.[0-9]+)?/, "100")} {print}' \
+	    views/lieksa_iqd_fast.lib > early.lib && mv early.lib views/lieksa_iqd_fast.lib
+	echo 'irq shortest clock-to-output 100.0 ps at fast is below' > $(VIEWS_SELFTEST)/output_early/expected
+
+	cd $(VIEWS_SELFTEST)/output_late && awk \
+	    '/^    pin\(/ {pin = /"irq"/} pin && /cell_(rise|fall)\(/ {delay = 1} /^        }/ {delay = 0} \
+	     delay && /^ (values\(|")/ {gsub(/-?[0-9]+(\.[0-9]+)?/, "1200")} {print}' \
+	    views/lieksa_iqd_slow.lib > late.lib && mv late.lib views/lieksa_iqd_slow.lib
+	echo 'irq clock-to-output 1200.0 ps at slow is above' > $(VIEWS_SELFTEST)/output_late/expected
+
+	cd $(VIEWS_SELFTEST)/related_clock && awk \
+	    '/^    pin\(/ {pin = /"pix_valid"/} pin && /related_pin : "clk"/ {sub(/"clk"/, "\"axi_clk\"")} {print}' \
+	    views/lieksa_iqd_slow.lib > related.lib && mv related.lib views/lieksa_iqd_slow.lib
+	echo 'u_block/pix_valid is timed on axi_clk at slow, expected clk' > $(VIEWS_SELFTEST)/related_clock/expected
+
+	rm $(VIEWS_SELFTEST)/missing_file/views/lieksa_iqd_fast.lib
+	echo 'missing file $(VIEWS_SELFTEST)/missing_file/views/lieksa_iqd_fast.lib' > $(VIEWS_SELFTEST)/missing_file/expected
+
+	sed -i 's/^``irq``\( *\)out\( *\)1 /``irq``\1out\2one /' $(VIEWS_SELFTEST)/bad_table/interface.rst
+	echo 'cannot parse the port table line' > $(VIEWS_SELFTEST)/bad_table/expected
+
+	@for case in base $(VIEWS_CASES); do cp $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)) $(VIEWS_SELFTEST)/$$case/; done
+	sed -i '/^clock  *sinks/{n;/^clk /d}' $(VIEWS_SELFTEST)/bad_clock_report/clock_func_SS.txt
+	echo 'no mean arrival of clk in' > $(VIEWS_SELFTEST)/bad_clock_report/expected
+	touch -d '2000-01-01' $(VIEWS_SELFTEST)/stale_clock_report/clock_func_FF.txt
+	echo 'stale_clock_report/clock_func_FF.txt is older than' > $(VIEWS_SELFTEST)/stale_clock_report/expected
+
+	@$(call check_views,$(VIEWS_SELFTEST)/base/views,$(VIEWS_SELFTEST)/base/interface.rst,$(VIEWS_SELFTEST)/base,$(VIEWS_SELFTEST)/base) || true
+	@grep -q '^check_views: ' $(VIEWS_SELFTEST)/base/check_views.log || \
+	    { echo "selftest: check_views gave no verdict on the unbroken views, see $(VIEWS_SELFTEST)/base/check_views.log"; exit 1; }
+	@failed=0; \
+	for case in $(VIEWS_CASES); do \
+	    folder=$(VIEWS_SELFTEST)/$$case; expected=$$(cat $$folder/expected); \
+	    status=0; $(call check_views,$$folder/views,$$folder/interface.rst,$$folder,$$folder) || status=$$?; \
+	    if [ $$status -eq 0 ] || ! grep -qF "$$expected" $$folder/check_views.log; then \
+	        echo "selftest: check_views did not fail on $$case (status $$status), see $$folder/check_views.log"; failed=1; \
+	    elif grep -qF "$$expected" $(VIEWS_SELFTEST)/base/check_views.log; then \
+	        echo "selftest: the unbroken views too give '$$expected'"; failed=1; \
+	    else \
+	        echo "selftest: check_views failed on $$case: $$expected"; \
+	    fi; \
+	done; \
+	exit $$failed
+	@echo "selftest: check_views failed on every broken copy of the views"
