@@ -6,89 +6,424 @@
 LIEKSA-IQD integration notes
 ============================
 
-1 The block at the chip level
-=============================
+1 The block
+===========
 
-LIEKSA-IQD is one hard block, placed beside the ISP's luma output and taking
-the stream of all eight cameras. It has no analog parts, one supply pair
-(VDD and VSS at 0.63 V to 0.77 V) and two clocks from one root. The block's
-views are built by ``make views`` and listed in Section 6.
+1.1 Outline
+-----------
+
+LIEKSA-IQD is one flat hard block on ASAP7 with one supply pair (VDD and VSS)
+and two clocks from one root. It is placed beside the ISP's luma output. Its
+outline was frozen at RTL freeze and is given below, with the origin at the
+lower left corner of the die.
+
+============== =====================================================
+Item           Value
+============== =====================================================
+die            319.626 x 214.650 um, from (0, 0)
+core           315.306 x 210.330 um, from (2.160, 2.160) to
+               (317.466, 212.490) um
+die area       68,607.7 um2
+============== =====================================================
+
+1.2 Pins
+--------
+
+Every signal pin lies on the west or the east edge, on M6, at the die
+boundary. The north and south edges carry no pins. The pin groups of each
+edge are these.
+
+====== ======================================== ===========================================
+Edge   Ports                                    Placement
+====== ======================================== ===========================================
+west   ``pix_*``                                within the 60 um band centred on the edge
+                                                (77.3 to 137.3 um)
+west   ``clk``, ``rst_n``, ``scan_en``          anywhere on the edge, 4 um or more from
+                                                the corners
+west   ``scan_in[15:0]``                        ``scan_in[k]`` at the middle of the k-th of
+                                                16 equal bands of the core height
+east   ``rpt_*``, ``s_axi_*``, ``axi_clk``,     anywhere on the edge, 4 um or more from
+       ``axi_rst_n``, ``irq``                   the corners
+east   ``scan_out[15:0]``                       ``scan_out[k]`` at the height of
+                                                ``scan_in[k]``
+====== ======================================== ===========================================
+
+The LEF view gives the exact position of every pin. The chip reaches them
+with M6 wires from outside the west and east edges.
+
+1.3 Power pins and grid
+-----------------------
+
+The power pins are the block's M9 straps, VDD and VSS alternating, which run
+north to south across the core height. The grid joins the M1 and M2 rails
+and the SRAMs' M4 supply pins through straps on M5 to M7 to a mesh on M8 and
+M9. Signals are routed on M1 to M7 only. The straps of each layer are these.
+
+===== ============ ============ ===========================================
+Layer Width (um)   Pitch (um)   Use
+===== ============ ============ ===========================================
+M1    0.018        0.54         rails along the rows
+M2    0.018        0.54         rails along the rows
+M5    0.120        5.4          joins the rails and the SRAM pins
+M6    0.288        5.4          shared with signals
+M7    0.640        10.8         shared with signals
+M8    2.000        7.2          mesh, east to west
+M9    2.000        7.2          mesh, north to south, power pins
+===== ============ ============ ===========================================
+
+1.4 Keep-outs
+-------------
+
+The block uses every layer from M1 to M9 over its outline, so the chip must
+route nothing across it on those layers. The LEF obstructions follow the
+block's own shapes and leave gaps between them. The chip must therefore
+place a routing blockage over the whole outline on M1 to M9 rather than rely
+on the obstructions. The supply reaches the block from above M9, through the
+bumps of Section 5.
 
 2 Clocks
 ========
 
-The chip's clock controller gives ``clk`` at 1.4 GHz and ``axi_clk`` at
-700 MHz, divided from ``clk`` with its rising edges on every second rising
-edge of ``clk``. The two clocks must stay phase aligned at the block's ports,
-because the crossings between them are timed as synchronous paths with no
-synchronizer. The block's constraints declare both clocks at their ports.
-The chip's constraints must give the same relation, and the chip's trees
-must deliver the two clocks to the ports with the insertion difference that
-the block's timing views assume (both ideal at the ports).
+``clk`` clocks the core and ``axi_clk`` the register block. The chip's clock
+controller divides ``clk`` by two to give ``axi_clk``, with each rising edge
+of ``axi_clk`` on every second rising edge of ``clk``. Both clocks come from
+one root, and the crossings between the two domains are timed as synchronous
+paths with no synchronizer. The chip's constraints must declare the same
+relation. Each clock has its own tree inside the block, and both trees are
+built to one insertion target. The clocks are listed below. The insertion
+delay is the mean clock arrival at the block's registers, measured from the
+port in the clock report of layout run 16.
 
-In scan shift both clock ports run at 100 MHz from the tester.
+=========== ===== ============ =========== ================ ================
+Clock       Port  Period (ps)  Fall (ps)   Insertion at SS  Insertion at FF
+=========== ===== ============ =========== ================ ================
+``clk``     west  714          357         322.2 ps         203.1 ps
+``axi_clk`` east  1428         714         341.7 ps         217.3 ps
+=========== ===== ============ =========== ================ ================
+
+The chip may leave a skew of at most 40 ps between the ``clk`` and
+``axi_clk`` ports, at SS and at FF, with either clock ahead. The functional
+constraints carry this skew as uncertainty between the two clocks in both
+directions, on top of the uncertainty within each clock. The uncertainties
+are these.
+
+======= ===================== ========================================
+Check   Within a clock (ps)   Between ``clk`` and ``axi_clk`` (ps)
+======= ===================== ========================================
+setup   20                    60
+hold    8                     48
+======= ===================== ========================================
+
+In scan shift both clock ports run at 100 MHz from the tester, in phase
+(Section 6).
 
 3 Resets
 ========
 
 ``rst_n`` and ``axi_rst_n`` are active low and synchronous to their own
-clock. They may be driven together or apart. The core reset must last at
-least 2 ``clk`` cycles and the register block's at least 2 ``axi_clk``
-cycles. After the core reset the block sweeps its classifier memories for
-256 cycles with ``pix_ready`` low. Software sees the end of the sweep as
-``STATUS.CORE_READY``.
+clock, so each clock must run while its reset is low. Each reset is
+timed as an input of its clock (Section 4), which means that the chip must
+release it synchronously. The two may be driven together or apart. The
+table below gives the minimum length from the block specification, Section
+8.2, and what each case resets.
 
-4 Interfaces
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Case
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 2 ``clk`` cycles
+     - The whole core, and all three shadow sets to the register reset
+       values, then the clearing sweep. The staging registers keep what
+       software wrote, so the reset values stay in use until software writes
+       ``COMMIT`` again. A pending commit is discarded, and the words in the
+       report queue are lost.
+   * - ``axi_rst_n`` alone
+     - 2 ``axi_clk`` cycles
+     - The register block (staging registers, ``STATUS``, ``IRQ_ENABLE`` and
+       the AXI4-Lite handshake state). The core and its shadow sets keep
+       running. A commit accepted before the reset still acts, although
+       ``COMMIT_PENDING`` then reads 0. Events that the core raises during
+       the reset are lost.
+   * - both together
+     - both of the above
+     - The whole block. The two may be released in either order.
+       ``STATUS.CORE_READY`` reads 0 until the sweep is done.
+
+``pix_ready`` and ``rpt_valid`` are 0 from the first ``clk`` edge that
+samples ``rst_n`` low. The AXI4-Lite ready and valid outputs and ``irq`` are
+0 from the first ``axi_clk`` edge that samples ``axi_rst_n`` low. A source
+must hold its valid inputs low while the reset behind the port is low.
+
+After the core reset ``pix_ready`` stays 0 through the register stage and
+the 256-cycle clearing sweep, and the first group can be accepted at the
+260th ``clk`` edge that samples ``rst_n`` high. A commit written while the
+core is in reset is ignored, and one accepted within two ``clk`` cycles of
+the core leaving reset may be taken or ignored. Software should therefore
+wait for ``STATUS.CORE_READY`` before it writes ``COMMIT``. After the
+register block's reset the AXI4-Lite ready outputs are 1 from the first cycle
+after the edge that samples ``axi_rst_n`` high.
+
+4 Port budgets
+==============
+
+The functional constraints give the port budgets below. Each budget is the
+part of the cycle that the chip may take outside the block. The minimum
+delays are 0 ps for every port.
+
+==================================== =========== =========== ============
+Ports                                Clock       Input (ps)  Output (ps)
+==================================== =========== =========== ============
+``pix_*`` inputs                     ``clk``     290
+``pix_ready``                        ``clk``                 320
+``rpt_valid``, ``rpt_data``          ``clk``                 320
+``rpt_ready``                        ``clk``     290
+``s_axi_*`` inputs, ``axi_rst_n``    ``axi_clk`` 780
+``s_axi_*`` outputs, ``irq``         ``axi_clk``             710
+``rst_n``, ``scan_en``, ``scan_in``  ``clk``     290
+``scan_out``                         ``clk``                 320
+==================================== =========== =========== ============
+
+The delays count from the mean clock arrival at the block's registers, not
+from the clock port. Each constraint takes as its reference the clock pin of
+the register whose arrival stands nearest the mean of its clock at every
+corner. An input budget is thus the time from that edge to the arrival of
+the data at the port, and an output budget is the time from the port to the
+next such edge. A chip whose trees reach its own registers at the block's
+mean arrival can read the budgets directly against its own edges. Because
+the minimum delays are 0 ps, an input must stay stable until the reference
+edge, and an output changes no earlier than that edge.
+
+Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as
+loaded with 10 fF. The chip's drivers must be no weaker and its loads no
+larger for the budgets to hold. ``scan_en`` is held at 0 in the functional
+mode, so the chip must tie it low outside test.
+
+In scan shift every port has 2,000 ps of input and output delay. The ports
+of chain 15 (``scan_in[15]``, ``scan_out[15]``), the AXI4-Lite ports,
+``axi_rst_n`` and ``irq`` are timed on ``axi_clk`` in shift, and every other
+port on ``clk``.
+
+5 Supply
+========
+
+5.1 Corners
+-----------
+
+The block is timed and analysed at the corners below. The SRAM views of the
+kit are typical only and serve every corner.
+
+====== ============ ================ ===========================================
+Corner Supply (V)   Temperature (C)  Use
+====== ============ ================ ===========================================
+SS     0.63         100              setup, slow Liberty view
+TT     0.70         25               power and static IR drop
+FF     0.77         0                hold, fast Liberty view
+====== ============ ================ ===========================================
+
+5.2 Bump feed
+-------------
+
+The static IR-drop figure assumes that the chip feeds the block from bumps
+above it, one VDD and one VSS bump every 50 um in each direction, each with a
+16 um square pad. The VSS bumps stand half a pitch from the VDD bumps in both
+directions. The analysis takes as sources the points where an M8 and an M9
+strap of the rail cross under one of its pads. The bumps over the block are
+counted below, with positions from the block's origin.
+
+===== ========================= ========== ================ ==============
+Rail  Bump centres (um)         Bumps      Pads per row     Feed points
+===== ========================= ========== ================ ==============
+VDD   (25 + 50i, 25 + 50j)      24         6, in 4 rows     96
+VSS   (50 + 50i, 50 + 50j)      24         6, in 4 rows     104
+===== ========================= ========== ================ ==============
+
+Each SRAM is taken at 1.5 mW while it is accessed. The analysis adds that
+figure to every macro on top of the power that the workload's activity gives
+its Liberty view, so that a macro is never taken below it. The workload runs
+one pixel group per cycle at 1.4 GHz. The static drop stays within 2% of the
+supply on each rail.
+
+5.3 What the chip must provide
+------------------------------
+
+The drop figure holds only if the chip provides the following.
+
+* The block placed in R0 with its origin 25 um west and 25 um south of a VDD
+  bump, so that all 48 pads stand where the plan puts them. Any other
+  placement or orientation moves the pads against the straps, and the drop
+  must be analysed again.
+* A connection from every pad down to the M9 straps of its rail wherever
+  they cross under the pad, and no other feed or load on the block's grid.
+* The corner's supply voltage at the bumps. The drop in the package and in
+  the chip's bump wiring is not counted and comes on top of the block's.
+* Memories that draw no more than 1.5 mW a macro while accessed. The kit's
+  SRAM views are typical only, and a different macro needs a new analysis.
+
+Only static drop has been analysed. The block's decoupling is the DECAP
+cells of its fill.
+
+6 Scan
+======
+
+Every register is an ASAP7 ``SDFH`` scan flop. The flops are stitched by
+placement into 16 chains, from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge, and no chain mixes the two clocks. Chain 15
+holds every ``axi_clk`` register and chains 0 to 14 the ``clk`` registers.
+In shift ``scan_en`` is 1, which makes every flop take its scan input and
+opens every clock gate, and both clock ports run at 100 MHz from the tester.
+The lengths below come from the chain file of layout run 16.
+
+=============================================== =========== ========== =====================
+Chains                                          Clock       Flops      ``scan_out``
+=============================================== =========== ========== =====================
+0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13              ``clk``     860 each   true
+3, 7, 11, 14                                    ``clk``     861 each   inverted
+15                                              ``axi_clk`` 291        inverted
+=============================================== =========== ========== =====================
+
+The chains hold 13,195 flops in all. ``SDFH`` has only an inverting output
+(``QN``), so each flop passes the complement of its state to the next, and
+successive flops hold the shifted bit and its complement in turn. The inverters
+that the layout adds on a chain come in pairs in this run, so a chain
+delivers at ``scan_out`` the complement of the bit shifted in exactly when
+its length is odd. The chain file lists the flops of each chain in order,
+from ``scan_in`` to ``scan_out``, with the count of inverting cells.
+
+7 Views
+=======
+
+7.1 Files
+---------
+
+``make views`` writes the hand-off views of the final layout into
+``build/flow/views``. The files and their corners are these.
+
+========================= ================================================ =====================
+File                      Content                                          Corner
+========================= ================================================ =====================
+``lieksa_iqd.gds``        layout, standard cells merged, SRAMs as empty    none
+                          cells for the chip to fill
+``lieksa_iqd.lef``        abstract with pins and obstructions              none
+``lieksa_iqd_slow.lib``   timing model, functional mode                    SS, 0.63 V, 100 C
+``lieksa_iqd_fast.lib``   timing model, functional mode                    FF, 0.77 V, 0 C
+``lieksa_iqd.v``          final netlist, scan chains included              none
+``lieksa_iqd.spef``       extracted parasitics                             one extraction,
+                                                                           used at SS and FF
+``lieksa_iqd_func.sdc``   functional constraints                           SS and FF
+``lieksa_iqd_shift.sdc``  scan shift constraints                           SS and FF
+========================= ================================================ =====================
+
+Each timing model is written in a session of its own, so that the slow
+corner's delays never reach the fast model. The models are written from the
+functional constraints without their driving cells, since a driving cell on
+the clock port would otherwise be counted into every arc. No model is
+written for TT or for the shift mode. The constraint files of the views are
+written by the timer from the block's constraints once the tree is built, so
+they hold plain numbers, and each port budget names the register clock pin
+nearest the mean arrival at SS as its reference pin (Section 4). They read in
+any timer without further scripts. The abstract marks ``clk`` and
+``axi_clk`` as clock pins.
+
+7.2 Estimates
+-------------
+
+The kit's SRAM views are typical only, at 0.70 V and 25 C, and both timing
+corners use them with a 10% derate either way. Every figure that rests on
+them is an estimate: the slack of every path that starts or ends at a macro,
+the SRAM clock lead and hold margins, the read-cycle budget, the block's
+power and the static IR drop.
+
+7.3 View check
+--------------
+
+``scripts/check_views.tcl`` loads the LEF as a macro and both timing models
+behind a one-instance wrapper, as a chip flow would, and holds each port
+group to its budget. Every figure is counted from the clock edge at the
+clock port, so each limit moves by the mean register clock arrival of its
+clock at that corner. ``make signoff`` runs it on the views that it has just
+written. For the views of layout run 16 it printed the table below, in ps.
+
+::
+
+    Outline 319.626 x 214.650 um
+    Pin layers by edge
+      east    191 pins  M6
+      west     59 pins  M6
+
+    Figures from the clock edge at the clock port, with every input driven by BUFx4_ASAP7_75t_L
+    and every output loaded with 10.0 fF. Mean is the mean register clock arrival.
+
+    Inputs               Corner Clock    Budget   Mean  Limit     Setup (worst port)        Limit      Hold (worst port)       Result
+    pix_* inputs         slow   clk         290  322.2  101.8     -20.8 pix_valid           322.2     247.5 pix_cam[2]         pass
+    pix_* inputs         fast   clk         290  203.1  220.9     -34.2 pix_valid           203.1     159.5 pix_eof            pass
+    rpt_ready            slow   clk         290  322.2  101.8      34.7 rpt_ready           322.2     205.7 rpt_ready          pass
+    rpt_ready            fast   clk         290  203.1  220.9      -5.7 rpt_ready           203.1     148.7 rpt_ready          pass
+    s_axi_* inputs       slow   axi_clk     780  341.7  306.3     142.8 s_axi_awaddr[3]     341.7     282.7 s_axi_wdata[28]    pass
+    s_axi_* inputs       fast   axi_clk     780  217.3  430.7      52.1 s_axi_awaddr[2]     217.3     189.6 s_axi_wdata[28]    pass
+    axi_rst_n            slow   axi_clk     780  341.7  306.3      81.5 axi_rst_n           341.7     264.8 axi_rst_n          pass
+    axi_rst_n            fast   axi_clk     780  217.3  430.7      33.8 axi_rst_n           217.3     176.5 axi_rst_n          pass
+    rst_n                slow   clk         290  322.2  101.8     -47.0 rst_n               322.2     179.0 rst_n              pass
+    rst_n                fast   clk         290  203.1  220.9     -31.1 rst_n               203.1     116.4 rst_n              pass
+    scan_en              slow   clk         290  322.2  101.8         - no arc              322.2         - no arc             no arc
+    scan_en              fast   clk         290  203.1  220.9         - no arc              203.1         - no arc             no arc
+    scan_in              slow   clk         290  322.2  101.8     -26.5 scan_in[15]         322.2     225.9 scan_in[8]         pass
+    scan_in              fast   clk         290  203.1  220.9     -42.7 scan_in[15]         203.1     156.0 scan_in[8]         pass
+
+    Outputs              Corner Clock    Budget   Mean  Limit   Longest (worst port)        Limit  Shortest (worst port)       Result
+    pix_ready            slow   clk         320  322.2  716.2     529.3 pix_ready           322.2     510.5 pix_ready          pass
+    pix_ready            fast   clk         320  203.1  597.1     320.8 pix_ready           203.1     311.3 pix_ready          pass
+    rpt_valid/rpt_data   slow   clk         320  322.2  716.2     565.4 rpt_data[11]        322.2     425.4 rpt_data[43]       pass
+    rpt_valid/rpt_data   fast   clk         320  203.1  597.1     335.8 rpt_data[12]        203.1     264.1 rpt_data[43]       pass
+    s_axi_* outputs      slow   axi_clk     710  341.7 1059.7     614.0 s_axi_rdata[3]      341.7     453.2 s_axi_bvalid       pass
+    s_axi_* outputs      fast   axi_clk     710  217.3  935.3     353.1 s_axi_rdata[3]      217.3     275.8 s_axi_bvalid       pass
+    irq                  slow   axi_clk     710  341.7 1059.7     509.8 irq                 341.7     490.0 irq                pass
+    irq                  fast   axi_clk     710  217.3  935.3     301.8 irq                 217.3     294.5 irq                pass
+    scan_out             slow   clk         320  322.2  716.2     593.8 scan_out[0]         322.2     458.6 scan_out[7]        pass
+    scan_out             fast   clk         320  203.1  597.1     358.6 scan_out[0]         203.1     285.6 scan_out[12]       pass
+
+    check_views: PASS
+
+8 Kit set-up
 ============
 
-The port budgets that the block's constraints assume are these. Every input
-is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with
-10 fF.
+``scripts/kit_setup.sh`` builds the run-time copy of the ASAP7 platform that
+every step reads, in ``build/kit/asap7`` unless a folder is given. It takes
+the platform from ``$FLOW_HOME/platforms/asap7``, empties the folder first,
+and copies the files below.
 
-================= ======= ============== ===============
-Ports             Clock   Input delay    Output delay
-================= ======= ============== ===============
-``pix_*``         clk     290 ps         320 ps
-``rpt_*``         clk     290 ps         320 ps
-``s_axi_*``       axi_clk 780 ps         710 ps
-``axi_rst_n``     axi_clk 780 ps
-``irq``           axi_clk                710 ps
-other ports       clk     290 ps         320 ps
-================= ======= ============== ===============
+=============================== ==============================================
+Files                           Content
+=============================== ==============================================
+technology LEF                  ``asap7_tech_1x_201209.lef``
+cell LEF and GDS                LVT and SLVT libraries
+cell Liberty                    AO, INVBUF, OA, SIMPLE and SEQ groups of both
+                                libraries at SS, TT and FF, unpacked
+SRAM views                      LEF, Liberty and model of ``fakeram_256x64``
+                                and ``fakeram7_64x256``
+extraction and wire values      extraction rules, wire RC, routing tracks
+DRC and layer set-up            the DRC deck, and the layout technology with
+                                the copy's LEF files named in full
+manifest                        SHA-256 of every file of the copy
+=============================== ==============================================
 
-The pixel ports lie at the middle of the west edge. The report, AXI4-Lite,
-interrupt and ``scan_out`` ports lie on the east edge.
+The withdrawn 256x128 shape is left out of the copy, since only the two
+shapes in use are copied. The script then searches every file of the copy
+for ``fakeram_256x128`` and ``fakeram7_256x128`` and stops with an error if
+either name appears.
 
-5 Software sequence
-===================
+9 Memory map
+============
 
-After reset, software writes the geometry and the thresholds into the
-staging registers, writes 1 to ``COMMIT``, and waits until
-``STATUS.COMMIT_PENDING`` reads 0, which happens at the next start of frame.
-The committed set then holds for every frame until the next commit. A
-commit may be written at any time. The report stream needs no software. An
-interrupt on ``FRAME_ERROR``, ``OVERFLOW`` or ``LOSS`` tells software that
-reports were incomplete.
-
-6 Hand-off views
-================
-
-``make views`` builds the views below from the final layout into
-``build/flow/views``. Each timing view is written in a session of its own,
-from constraints without the driving cells, so that the slow corner's
-delays never reach the fast view.
-
-======================= =====================================================
-View                    Content
-======================= =====================================================
-``lieksa_iqd.gds``      layout, standard cells merged, SRAMs as references
-``lieksa_iqd.lef``      abstract with pins and obstructions
-``lieksa_iqd_slow.lib`` timing view at SS, 0.63 V, 100 C
-``lieksa_iqd_fast.lib`` timing view at FF
-``lieksa_iqd.v``        final netlist
-``lieksa_iqd.spef``     extracted parasitics
-``lieksa_iqd_*.sdc``    constraints of the functional and shift modes
-======================= =====================================================
-
-The SRAM views of the kit are typical only, so every timing figure through
-a macro is an estimate.
+The arrays are described in the LIEKSA-IQD memory map. The block holds 43
+single-port SRAM macros, 40 of 256x64 and 3 of 64x256, each behind a wrapper
+whose macro instance is ``u_macro``. Eight 256x64 macros form the line store,
+two banks for each of four line slots. Sixteen hold the thumbnail references
+and sixteen the classification histories, two macros a camera. The three
+64x256 macros hold the 768-bit tile accumulator words of the two tile-row
+buffers. The memory map gives the instance path, the addressing and the bit
+packing of every group. The software registers are listed in the LIEKSA-IQD
+interface specification, Section 4.2.
