@@ -52,7 +52,7 @@ covers it, with its result where it is a figure.
      - One source point a bump gives 2.7% of static drop.
      - serious
      - Each bump is modelled as the strap crossings under its 16 um pad, and the straps are sized from the workload power.
-     - sign-off ``ir`` with the bump feed of the plan, each SRAM at 1.5 mW more: 1.89% at worst after the top straps were sized from the workload power (2.74% before)
+     - sign-off ``ir`` with the bump feed of the plan, each SRAM at 1.5 mW more: 1.78% at worst in layout run 16, after the top straps were sized from the workload power (2.74% before, in run 11)
    * - R7
      - Pin-channel rows under 14 um get no taps.
      - serious
@@ -82,7 +82,7 @@ covers it, with its result where it is a figure.
      - Separate clock trees eat the crossing window.
      - minor
      - Both trees are built to one insertion target.
-     - the clock report of the final layout: clk 305.7 ps and axi_clk 327.3 ps at SS, 197.6 and 209.7 ps at FF; sign-off's crossings and slack checks
+     - the clock report of the final layout of run 16: clk 322.2 ps and axi_clk 341.7 ps at SS, 203.1 and 217.3 ps at FF; sign-off's crossings and slack checks
    * - R13
      - The accumulator column is narrower than its macro.
      - minor
@@ -138,7 +138,7 @@ result.
      - serious
      - The functional constraints carry 40 ps of skew between the clock ports as inter-clock uncertainty in both directions (60 ps setup, 48 ps hold), and the integration notes give it as the largest skew that the chip may leave.
      - sign-off timing of layout runs 14 and 15, and the crossing report of each
-     - worst crossing hold at FF, ``clk`` to ``axi_clk`` and back: +30.9 and +23.4 ps in run 14, -9.1 and -16.6 ps on the same layout with the allowance, +43.9 and +22.2 ps in run 15
+     - worst crossing hold at FF, ``clk`` to ``axi_clk`` and back: +30.9 and +23.4 ps in run 14, -9.1 and -16.6 ps on the same layout with the allowance, +43.9 and +22.2 ps in runs 15 and 16
    * - S6
      - A full report queue drops the summary word that should record the loss.
      - minor

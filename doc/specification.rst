@@ -563,7 +563,10 @@ the withdrawn shape.
 
 The outline is a rectangle of about 3:2 whose core gives 66% utilization,
 counting standard cells, taps and macros. It was fixed at RTL freeze from
-the synthesized netlist of the frozen RTL, as the table below derives. The
+the synthesized netlist of the frozen RTL. The table gives the derivation
+as the floorplan prints it for the netlist of the closing layout run (run
+16). At RTL freeze the same derivation gave a core of 66,285.5 um2 and the
+outline below. The
 scan flops, which the layout puts in place of plain flops, are larger, and
 their growth is counted. The taps take one cell width in every 25 um of
 row, which is 0.43% of the rows outside the macros.
@@ -571,16 +574,17 @@ row, which is 0.43% of the rows outside the macros.
 ============================================ ==================
 Item                                         Value
 ============================================ ==================
-standard cells, synthesized                  9,883.8 um2
+standard cells, synthesized                  9,881.4 um2
 growth of the scan flops                     961.9 um2
 macros, 40 x 16.72 x 42.0 + 3 x 33.25 x 46.8 32,757.9 um2
-core at 66%, taps included                   66,285.5 um2
-core, 3:2, snapped to sites and rows         315.306 x 210.330 um
+core at 66%, taps included                   66,282.0 um2
+core, 3:2, snapped to sites and rows, frozen  315.306 x 210.330 um
 die, with a 2.16 um margin                   319.626 x 214.650 um
 ============================================ ==================
 
-The clock tree and timing repair add about 1,700 um2 of cells after
-the floorplan, so the routed design stands near 69%.
+The clock trees, hold and setup repair and the port buffers add cells after
+the floorplan. In the closing layout run (run 16) the standard cells take
+12,142.6 um2, and the routed design stands at 68.2% of the core.
 
 11.2 Macro columns
 ------------------
@@ -630,9 +634,12 @@ Each clock has its own tree from its port, and both trees are built to one
 insertion target at SS and FF, because the crossings between them are timed
 within one core period. Crossings into the register block start from core
 registers placed near it. The SRAM clock pins come from per-group clock
-gates hung on the tree about 60 ps ahead of the mean register arrival,
-because the macros need 50 ps of hold at every input and their read paths
-gain the same margin. Register groups with a common enable are clock-gated.
+gates, which the clock-tree step hangs on the tree so that their macros are
+clocked about 60 ps ahead of the mean register arrival at SS, because the
+macros need 50 ps of hold at every input and their read paths gain the same
+margin. In the closing layout run (run 16) the SRAM clock pins lead the mean
+register arrival by 61 to 123 ps at SS (92 ps on average) and by 26 to 71 ps
+at FF (49 ps on average), and hold into every macro is met at both corners. Register groups with a common enable are clock-gated.
 Every gate's enable includes its domain's reset, and the registers that form
 an enable run on the ungated clock, because a synchronous reset reaches
 nothing behind a closed gate. The clock gates' test enable is ``scan_en``.
@@ -664,8 +671,8 @@ pad, and the IR analysis takes as sources the points where the straps cross
 under each pad. The VSS bumps stand half a pitch from the VDD bumps in both
 directions. Static drop stays within 2% of the supply on each rail.
 
-The straps are sized from the workload power. The workload draws 125 mW at
-TT with the SRAM figure below, 1.83 W/mm2 over the die, and the line store,
+The straps are sized from the workload power. The workload draws 125.5 mW
+at TT in run 16 with the SRAM figure below, 1.83 W/mm2 over the die, and the line store,
 eight macros accessed in most cycles, is the densest load. The table gives
 the straps of each rail.
 
@@ -680,9 +687,9 @@ M9    2.000        7.2          mesh, fed at the pads
 ===== ============ ============ ================================
 
 With straps of 1.6 um at a 10.8 um pitch on M8 and M9, VSS dropped 2.74%
-beside the line store, where the nearest VSS pad is 20 um away. The straps
-above put 96 VDD and 104 VSS feed points under the pads and bring the worst
-drop to 1.89%.
+(run 11) beside the line store, where the nearest VSS pad is 20 um away. The straps
+above put 96 VDD and 104 VSS feed points under the pads. In the closing
+layout run (run 16) the worst drop is 1.78% on VSS and 1.33% on VDD.
 
 Each SRAM is taken at 1.5 mW while it is accessed. The Liberty view gives
 1.345 pJ for each rising and each falling clock edge at the macro's clock

@@ -49,6 +49,9 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 12   wider M7, M8 and M9 straps    route       45.1       0.0         7.2         0         0      12,228
 13   run 12, clean checkout        final       44.9       0.0         7.2         0         0      11,985
 14   M7 straps at 0.64 um          final       37.0       0.0         7.3         0         0      12,000
+15   40 ps clock-port skew         route       30.8       0.0         8.7         0         0      12,453
+15                                 final       30.7       0.0         8.8         0         0      12,453
+16   run 15, clean checkout        final       30.7       0.0         8.8         0         0      12,143
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -59,7 +62,12 @@ the static drop on VSS (2.74%) and, through the bench, gate simulation. Run
 12 widens the top straps for the drop. Run 13 rebuilt it from a clean
 checkout, and its whole sign-off run failed DRC alone, on the M7 straps'
 width; run 14 is that fix, and its whole sign-off run from a clean checkout
-gave SIGNOFF PASS.
+gave SIGNOFF PASS. Run 15 adds 40 ps of skew between the two clock ports as
+inter-clock uncertainty, and an ECO stage between routing and the final
+stage, which found nothing to repair. Sign-off's timing, electrical and
+clock checks passed on it at 9.4 ps of setup slack (SS) and 8.9 ps of hold
+slack (FF). Run 16 rebuilt it from a clean checkout into the same final
+DEF, and its whole sign-off run gave SIGNOFF PASS.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -90,4 +98,5 @@ Record                          Subject
 ``signoff_full2.rst``           make signoff from a clean checkout (run 11)
 ``signoff_full3.rst``           make signoff with the sized grid (run 13)
 ``signoff_full4.rst``           make signoff that passes (run 14)
+``signoff_full5.rst``           closing run under the updated limits (run 16)
 ==============================  ====================================================

@@ -108,7 +108,10 @@ ports. It stays unchecked.
 
 With thresholds set from the model's own tile figures, the check caught 28
 of 30 mutants over all modules and 17 of 20 in control logic (runs 13 and
-14). The five survivors are listed below as weaknesses of the bench.
+14). The five survivors are listed below as weaknesses of the bench. The
+bench cases added for the reset parity and the three stalled frames (runs 16
+and 17) left the counts and the survivors as they were; the last survivor is
+numbered 108 in those runs, for the same mutant.
 
 ====== ===================================================== ====================================================
 Number Mutant                                                Why no run fails

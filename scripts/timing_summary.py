@@ -10,6 +10,22 @@ from pathlib import Path
 
 CORNERS = {"setup": "SS", "hold": "FF"}
 
+# Port groups of the functional mode. scan_en is held at 0 by case analysis
+# there, so it starts no timed path and has no group.
+PORT_GROUPS = [
+    ("rpt_* (out)",     "end",   ["rpt_valid", "rpt_data"]),
+    ("pix_ready (out)", "end",   ["pix_ready"]),
+    ("s_axi_* (out)",   "end",   ["s_axi_"]),
+    ("irq (out)",       "end",   ["irq"]),
+    ("scan_out (out)",  "end",   ["scan_out"]),
+    ("pix_* (in)",      "start", ["pix_"]),
+    ("rpt_ready (in)",  "start", ["rpt_ready"]),
+    ("s_axi_* (in)",    "start", ["s_axi_"]),
+    ("axi_rst_n (in)",  "start", ["axi_rst_n"]),
+    ("rst_n (in)",      "start", ["rst_n"]),
+    ("scan_in (in)",    "start", ["scan_in"]),
+]
+
 
 class SummaryError(Exception):
     pass
@@ -96,6 +112,25 @@ def summarize(out_dir, modes, count):
                            ["slack (ps)", "start", "end", "units"],
                            [[f"{r['slack']:.1f}", r["start"], r["end"],
                              f"{unit(r['start'])} to {unit(r['end'])}"] for r in rows])
+
+    # Port groups: an output's own endpoint, or the worst endpoint whose worst
+    # path starts at an input of the group
+    for check in ("setup", "hold"):
+        corner = CORNERS[check]
+        slacks, sinks = tables[("func", corner)]
+        delay = "max" if check == "setup" else "min"
+        rows = []
+        for name, side, prefixes in PORT_GROUPS:
+            found = [r for r in slacks[delay] if port_name(r[side])
+                     and any(r[side].split("[")[0] == p or (p.endswith("_") and r[side].startswith(p))
+                             for p in prefixes)]
+            if not found:
+                raise SummaryError(f"no {check} endpoint of port group {name} at {corner}")
+            worst = min(found, key=lambda r: r["slack"])
+            other = worst["start"] if side == "end" else worst["end"]
+            rows.append([name, f"{worst['slack']:.1f}", worst[side], other])
+        lines += table(f"Port groups, worst {check} slack, func at {corner}",
+                       ["group", "slack (ps)", "port", "register"], rows)
 
     # Register clock arrivals
     rows = []

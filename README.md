@@ -1,4 +1,4 @@
-# LIEKSA-IQD
+# LIEKSA-IQD release 1.0
 
 LIEKSA-IQD is the image-quality self-diagnosis block of an automotive camera
 processor. It watches the ISP's luma stream of eight cameras for lens
@@ -11,64 +11,93 @@ nowhere.
 
 ![Placement of lieksa_iqd](runs/layout.png)
 
-The picture shows the placed cells of the final layout by unit (blue pixel
-datapath, green tile accumulators, orange classifier, magenta clustering,
-purple report queue, yellow shadow sets, red register block, grey cells
-without a unit name) and the SRAM columns in grey. It is drawn by
-`scripts/layout_picture.py` from the final DEF.
+The picture shows the placed cells of the final layout of layout run 16 by
+unit (blue pixel datapath, green tile accumulators, orange classifier,
+magenta clustering, purple report queue, yellow shadow sets, red register
+block, grey cells without a unit name) and the SRAM columns in grey. It is
+drawn by `scripts/layout_picture.py` from the final DEF.
 
 ## Targets and results
 
 The figures below come from the whole sign-off run of `make signoff` on a
-clean checkout of commit `741a726` (layout run 14 in
+clean checkout of commit `dbef6d3` (layout run 16 in
 [runs/README.rst](runs/README.rst), record
-[runs/signoff_full4.rst](runs/signoff_full4.rst)), unless a row says
+[runs/signoff_full5.rst](runs/signoff_full5.rst)), unless a row says
 otherwise. Paths through the SRAMs rest on typical-only views, so their
 timing, power and drop figures are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +12.7 ps (func, SS) |
-| Hold, at SS and FF | 0 or more | +7.3 ps (FF), +23.9 ps (SS) |
+| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +9.4 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +8.9 ps (FF), +29.1 ps (SS) |
 | AXI4-Lite clock, 700 MHz from `clk` | synchronous, no asynchronous clock | timed with `clk` as related clocks; crossings check passes |
-| Uncertainty | 20 ps setup, 8 ps hold | in both modes; sign-off's `sdc` check passes |
-| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite | as specified; port skew 11.1 ps |
-| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.5 ns |
+| Uncertainty | 20 ps setup, 8 ps hold | in both modes, on both clocks; crossings carry 40 ps more for the skew between the clock ports |
+| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite | as specified; worst port group +29.9 ps setup (`rpt_ready`), +8.9 ps hold (`s_axi_wdata`); port skew 24.7 ps |
+| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.46 ns |
 | Full scan and clock gating | every register a scan flop | 13,195 scan flops in 16 chains, shift simulation passes; 93 clock gates |
-| SLVT share | at most 35% of cells | 8.0% |
-| Utilization and outline | 66% at the start, about 3:2 | 66.2% at the floorplan, 68.0% routed; core 315.306 x 210.330 um (1.499:1), frozen |
-| Pin sides | pixels west; reports, AXI4-Lite, interrupt east | floorplan check passes |
+| SLVT share | at most 35% of cells | 6.9% |
+| Utilization and outline | 66% at the start, about 3:2 | 66% at the floorplan, 68.2% routed; core 315.306 x 210.330 um (1.499:1), die 68,607.7 um2, frozen |
+| Pin sides | pixels west; reports, AXI4-Lite, interrupt east | floorplan check and view check pass |
 | Metal | signals M1 to M7, grid on M8 and M9 | routing check passes |
-| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.76% at worst (125.9 mW workload at TT) |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.78% on VSS, 1.33% on VDD (125.5 mW workload at TT) |
 | Throughput | one group per cycle (1,000 per 1,000 cycles) | 1,000 |
 | Tile update | at most 10 cycles | 8 |
 | Withdrawn shape | no view or instance | none in set-up, netlist, DEF or GDS |
 | DRC, LVS | clean | LVS passes; DRC 0 markers |
-| Coverage | 90% of lines and branches | 100% and 100% (two points excluded with reasons) |
+| Coverage | 90% of lines and branches | 100% and 100% (three points excluded with reasons) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 78,875 placed, 66,363 synthesized (ORIENTATIONS = 4) |
+| Cells | about 84,000 placed | 80,287 placed, 66,322 synthesized (ORIENTATIONS = 4) |
+
+Two results are measured besides sign-off. The project's withdrawn-shape
+check found no view or instance of `fakeram_256x128` in the kit set-up, the
+synthesized netlist, the routed and final DEF or the GDS. The testbench's
+workload run measured a longest tile update of 8 cycles, from the
+accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
 The design is **signed off**: `make signoff` on a clean checkout of commit
-`741a726` ended in `SIGNOFF PASS lieksa_iqd: 28 passed`, and every project
-check of the final layout passed (10 passed, 0 failed). The run before it
-(commit `3539916`) had failed DRC alone, on the M7 straps' width, which
-that commit mends. `signoff/pending` lists no open item.
+`dbef6d3` ran every project check of the final layout (all passed), and the
+sign-off command on that build ended in `SIGNOFF PASS lieksa_iqd: 28
+passed`. `signoff/pending` lists no open item.
+
+Closed: the specification, model, RTL and testbench; constraints by mode
+with the skew allowed between the clock ports; the kit set-up without the
+withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
+the ECO stage, GDS and views; the view check; the project's checks; CI.
+Open: the release run with the sign-off command's release bars.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
-core of 315.306 x 210.330 um (die 319.626 x 214.650 um) that the
-specification derives from the synthesized area at 66%. Every later RTL
-change needs a reason from a report, a review or a failing test.
+core of 315.306 x 210.330 um (die 319.626 x 214.650 um).
 
-Closed: the specification, model, RTL and testbench; constraints by mode;
-the kit set-up without the withdrawn shape; synthesis, floorplan, grid,
-scan, clock trees, routing, GDS and views; the project's checks; CI.
-Nothing is open. Known weaknesses are listed
-in the run records: five mutant survivors that no port-visible test can
-reach (record `mutants_baseline.rst`), an SRAM clock lead of 37 to 96 ps
-against the plan's 60 ps, and a report-data output path with little
-margin.
+## Known weaknesses
+
+- Five mutants survive the bench (record `runs/mutants_baseline.rst`): an
+  equivalent label choice in clustering, the report queue's bypass (one
+  cycle of report latency, which no rule at the ports pins down), two clock
+  gate enables that only change power, and a classifier wait that no input
+  reaches.
+- The kit's SRAM views are typical only, so every path, power and drop
+  figure that rests on a macro is an estimate.
+- A full report queue drops the summary word of the frame that found it
+  full, and the next summary reads without the loss flag. The monitor finds
+  that frame from the per-camera frame numbers and `STATUS.LOSS`, as the
+  block specification states (design review case S6).
+- A commit that meets a start of frame taking a pending set during the last
+  tile row's classification of the frame before finds no free set and is
+  dropped, as the specification states; no test reaches it.
+- The SRAM clock pins lead the register mean by 61 to 123 ps at SS and 26
+  to 71 ps at FF, against the plan's 60 ps; hold into the macros is met.
+
+## Handed over
+
+| Item | Where |
+|---|---|
+| The signed-off block: GDS, LEF, Liberty at SS and FF, netlist, SPEF | `make views`, in `build/flow/views` |
+| Its constraints by mode | `constraints/lieksa_iqd_func.sdc`, `constraints/lieksa_iqd_shift.sdc`; `make views` writes them resolved for the layout as `lieksa_iqd_func.sdc` and `lieksa_iqd_shift.sdc` |
+| The kit set-up script | `scripts/kit_setup.sh` |
+| The memory map of the rebanked arrays | [doc/memory_map.rst](doc/memory_map.rst) |
+| Notes for integration | [doc/integration.rst](doc/integration.rst) |
 
 ## Building and testing
 
@@ -78,19 +107,20 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), builds the kit set-up, synthesis and the layout at full
-size through detailed routing, holds the routed figures to zero or to
-`signoff/pending`, runs the early sign-off on the placed design, proves the
-routed netlist equal to the RTL, and runs the project's floorplan,
-withdrawn-shape, four-state and self-test checks. It ends with a line
-`N passed, M failed`.
+size through detailed routing and the ECO stage, holds the routed figures
+to zero or to `signoff/pending`, runs the early sign-off on the placed
+design, proves the last routed netlist equal to the RTL, and runs the
+project's floorplan, withdrawn-shape, four-state and self-test checks. It
+ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds everything from a clean tree to GDS and the hand-off
 views, runs the project's checks of the final layout (scan shift through
-every chain, clock report at SS and FF, SLVT share, withdrawn shape,
-floorplan, routed figures, four-state netlist run) and the whole sign-off
-run. `make views` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of the
-block into `build/flow/views`. `build/` may be a link to a folder elsewhere;
-make rebuilds everything in it from committed files.
+every chain, clock report at SS and FF, view check, SLVT share, withdrawn
+shape, floorplan, routed figures, four-state netlist run, self-tests) and
+the whole sign-off run (`SIGNOFF_ARGS=--release` for the release bars,
+`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`). `make views` writes
+the hand-off views into `build/flow/views`. `build/` may be a link to a
+folder elsewhere; make rebuilds everything in it from committed files.
 
 ## Tools
 
