@@ -56,6 +56,8 @@ Crossing, check, corner           Run 14 (ps)  Run 14, allowance    Run 16 (ps)
 ``axi_clk`` to ``clk``, hold FF   +23.4        -16.6                +22.2
 ``clk`` to ``axi_clk``, hold SS   +67.7        +27.7                +140.1
 ``axi_clk`` to ``clk``, hold SS   +91.1        +51.1                +96.7
+``clk`` to ``axi_clk``, setup FF  +495.0       +455.0               +453.5
+``axi_clk`` to ``clk``, setup FF  +452.6       +412.6               +417.7
 ================================= ============ ==================== ============
 
 The worst ``axi_clk`` to ``clk`` hold path in run 16 runs from a staging
