@@ -92,7 +92,7 @@ paths with no synchronizer. The chip's constraints must declare the same
 relation. Each clock has its own tree inside the block, and both trees are
 built to one insertion target. The clocks are listed below. The insertion
 delay is the mean clock arrival at the block's registers, measured from the
-port in the clock report of layout run 16.
+port in the clock report of layout runs 16 and 17.
 
 =========== ===== ============ =========== ================ ================
 Clock       Port  Period (ps)  Fall (ps)   Insertion at SS  Insertion at FF
@@ -275,7 +275,7 @@ placement into 16 chains, from ``scan_in[k]`` on the west edge to
 holds every ``axi_clk`` register and chains 0 to 14 the ``clk`` registers.
 In shift ``scan_en`` is 1, which makes every flop take its scan input and
 opens every clock gate, and both clock ports run at 100 MHz from the tester.
-The lengths below come from the chain file of layout run 16.
+The lengths below come from the chain file of layout runs 16 and 17.
 
 =============================================== =========== ========== =====================
 Chains                                          Clock       Flops      ``scan_out``
@@ -345,7 +345,8 @@ behind a one-instance wrapper, as a chip flow would, and holds each port
 group to its budget. Every figure is counted from the clock edge at the
 clock port, so each limit moves by the mean register clock arrival of its
 clock at that corner. ``make signoff`` runs it on the views that it has just
-written. For the views of layout run 16 it printed the table below, in ps.
+written. For the views of the release run, layout run 17, it printed the
+table below, in ps (run 16 printed the same table).
 
 ::
 

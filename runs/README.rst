@@ -52,6 +52,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 15   40 ps clock-port skew         route       30.8       0.0         8.7         0         0      12,453
 15                                 final       30.7       0.0         8.8         0         0      12,453
 16   run 15, clean checkout        final       30.7       0.0         8.8         0         0      12,143
+17   release, clean checkout       final       30.7       0.0         8.8         0         0      12,143
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -67,7 +68,9 @@ inter-clock uncertainty, and an ECO stage between routing and the final
 stage, which found nothing to repair. Sign-off's timing, electrical and
 clock checks passed on it at 9.4 ps of setup slack (SS) and 8.9 ps of hold
 slack (FF). Run 16 rebuilt it from a clean checkout into the same final
-DEF, and its whole sign-off run gave SIGNOFF PASS.
+DEF, and its whole sign-off run gave SIGNOFF PASS. Run 17 is the release run of 1.0: the
+same rebuild from a clean checkout, with the sign-off command's release bars,
+gave SIGNOFF PASS and the same layout.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -99,4 +102,5 @@ Record                          Subject
 ``signoff_full3.rst``           make signoff with the sized grid (run 13)
 ``signoff_full4.rst``           make signoff that passes (run 14)
 ``signoff_full5.rst``           closing run under the updated limits (run 16)
+``release_1_0.rst``             release run of 1.0 (run 17)
 ==============================  ====================================================

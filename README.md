@@ -11,20 +11,24 @@ nowhere.
 
 ![Placement of lieksa_iqd](runs/layout.png)
 
-The picture shows the placed cells of the final layout of layout run 16 by
-unit (blue pixel datapath, green tile accumulators, orange classifier,
-magenta clustering, purple report queue, yellow shadow sets, red register
-block, grey cells without a unit name) and the SRAM columns in grey. It is
-drawn by `scripts/layout_picture.py` from the final DEF.
+The picture shows the placed cells of the final layout of the release run
+(layout run 17) by unit (blue pixel datapath, green tile accumulators,
+orange classifier, magenta clustering, purple report queue, yellow shadow
+sets, red register block, grey cells without a unit name) and the SRAM
+columns in grey. It is drawn by `scripts/layout_picture.py` from the final
+DEF.
 
 ## Targets and results
 
-The figures below come from the whole sign-off run of `make signoff` on a
-clean checkout of commit `dbef6d3` (layout run 16 in
-[runs/README.rst](runs/README.rst), record
-[runs/signoff_full5.rst](runs/signoff_full5.rst)), unless a row says
-otherwise. Paths through the SRAMs rest on typical-only views, so their
-timing, power and drop figures are estimates.
+The figures below come from the release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit `1724266` (layout run
+17 in [runs/README.rst](runs/README.rst), record
+[runs/release_1_0.rst](runs/release_1_0.rst)). Its layout and every
+sign-off figure equal those of run 16, whose record
+[runs/signoff_full5.rst](runs/signoff_full5.rst) gives the paths, port
+groups, crossings and clock trees behind them. Later commits change
+documents and run records only. Paths through the SRAMs rest on
+typical-only views, so their timing, power and drop figures are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -56,16 +60,17 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-The design is **signed off**: `make signoff` on a clean checkout of commit
-`dbef6d3` ran every project check of the final layout (all passed), and the
-sign-off command on that build ended in `SIGNOFF PASS lieksa_iqd: 28
-passed`. `signoff/pending` lists no open item.
+Release 1.0 is **signed off**: the release run passed every project check
+of the final layout (12 passed, 0 failed), and the sign-off command with its
+release bars ended in `SIGNOFF PASS lieksa_iqd: 29 passed`.
+`signoff/pending` lists no open item, and CI (`.ci/run` on a clean clone
+with an empty home folder) passed with 6 passed, 0 failed.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
 withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
-the ECO stage, GDS and views; the view check; the project's checks; CI.
-Open: the release run with the sign-off command's release bars.
+the ECO stage, GDS and views; the view check; the project's checks; CI;
+the release run. Nothing is open.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
 core of 315.306 x 210.330 um (die 319.626 x 214.650 um).
