@@ -117,8 +117,12 @@ package iqd_tb_bench_pkg;
 
     longint      commit_copies [$];
     bit          commit_pending;
+    bit          commit_held;
+    longint      commit_drop_cycle;
+    longint      commit_take_cycles [$];
     int          commits_applied;
     int          commits_dropped;
+    int          commits_without_set;
 
     longint      groups_accepted;
     longint      last_group_cycle;
@@ -387,6 +391,7 @@ package iqd_tb_bench_pkg;
         stall_dropped_before = 0;
         model_index    = model.words.size();
         commit_pending = 1'b0;
+        commit_held    = 1'b0;
         sweep_done     = 1'b0;
         rpt_waiting    = 1'b0;
         iqd_sram_trace_pkg::recording = 1'b0;
@@ -417,6 +422,7 @@ package iqd_tb_bench_pkg;
 
       // Pixel groups
       if (bus.pix_valid === 1'b1 && bus.pix_ready === 1'b1) begin
+        if (bus.pix_sof === 1'b1 && model.commit_pending) commit_take_cycles.push_back(cycle);
         model.push_group(bus.pix_data, bus.pix_sof, bus.pix_eol, bus.pix_eof, bus.pix_cam);
         groups_accepted++;
         last_group_cycle = cycle;
@@ -425,20 +431,30 @@ package iqd_tb_bench_pkg;
         if (bus.pix_sof) begin
           sof_cycles.push_back(cycle);
           sof_groups.push_back(groups_accepted);
-          commit_pending = 1'b0;
+          if (!commit_held) commit_pending = 1'b0;
         end
       end
 
       // The copy of a commit as frames see it: a start of frame accepted at
       // the second clk edge after the axi_clk edge that took it, or later,
-      // takes it, since the frame takes its set one edge after its first group
+      // takes it, since the frame takes its set one edge after its first group.
+      // A copy that finds no free set leaves the model alone, and COMMIT_PENDING
+      // stays 1 until a later commit is taken.
       while (commit_copies.size() > 0 && commit_copies[0] <= cycle) begin
-        void'(commit_copies.pop_front());
+        longint copy_cycle;
+        copy_cycle = commit_copies.pop_front();
         if (logic_reset) begin
           commits_dropped++;
+        end else if (copy_cycle == commit_drop_cycle) begin
+          check_no_free_set();
+          commit_drop_cycle = -1;
+          commit_pending    = 1'b1;
+          commit_held       = 1'b1;
+          commits_without_set++;
         end else begin
           model.write_reg(ADDR_COMMIT, 32'h1, 4'h1);
           commit_pending = 1'b1;
+          commit_held    = 1'b0;
           commits_applied++;
         end
       end
@@ -552,8 +568,34 @@ package iqd_tb_bench_pkg;
         loss_expected  = 1'b0;
         loss_baseline  = stalled ? stall_dropped() : 0;
         commit_pending = 1'b0;
+        commit_held    = 1'b0;
       end
       axi_rst_prev = axi_rst_now;
+    endfunction
+
+    // The copy of the commit armed to be dropped must meet a start of frame
+    // that takes a pending commit, directly behind a frame that took one of
+    // its own after the last group of the frame before. The last tile row of
+    // the frame before takes 16 updates of 8 cycles, so its set stays in use
+    // for at least 128 cycles after its last group.
+    function void check_no_free_set();
+      int     takes;
+      int     starts;
+      longint since_last;
+      takes      = commit_take_cycles.size();
+      starts     = sof_cycles.size();
+      since_last = cycle + 1 - last_eof_cycle;
+      if (takes < 2 || commit_take_cycles[takes - 1] != cycle)
+        fail("the commit armed to be dropped meets no start of frame that takes a pending set");
+      else if (starts < 2 || sof_cycles[starts - 2] != commit_take_cycles[takes - 2])
+        fail("the frame in progress at the dropped commit took no commit");
+      else if (commit_take_cycles[takes - 2] <= last_eof_cycle)
+        fail("the frame in progress at the dropped commit started before the last group of the frame before");
+      else if (since_last >= 128)
+        fail($sformatf("the dropped commit meets its start of frame %0d edges after the last group", since_last));
+      else
+        note($sformatf("commit copy meets a start of frame %0d edges after the last group, %0d after the one before",
+                       since_last, cycle - commit_take_cycles[takes - 2]));
     endfunction
 
     // =========================================================================
@@ -2001,6 +2043,7 @@ package iqd_tb_bench_pkg;
       wait fork;
       drain();
       check_status("three sets");
+      commit_without_free_set();
 
       // A commit written while a start of frame takes the previous one
       for (int offset = -3; offset <= 3; offset++) commit_race(offset);
@@ -2152,6 +2195,163 @@ package iqd_tb_bench_pkg;
         fail($sformatf("frame after the commit race at %0d: STATUS %h", offset, value));
       check_status($sformatf("after the commit race at %0d", offset));
       active = second;
+    endtask
+
+    // Region words since mark that lie in tile row ty of one camera
+    function int row_regions(int mark, int camera, int ty);
+      int count;
+      count = 0;
+      for (int i = mark; i < received.size(); i++) begin
+        if (!received[i][63] && received[i][62:60] == 3'(camera) && received[i][11:8] == 4'(ty)
+            && received[i][15:12] == 4'(ty)) count++;
+      end
+      return count;
+    endfunction
+
+    // The same, of the given classes only
+    function int class_regions(int mark, int camera, int ty, int classes);
+      int count;
+      count = 0;
+      for (int i = mark; i < received.size(); i++) begin
+        if (!received[i][63] && received[i][62:60] == 3'(camera) && received[i][11:8] == 4'(ty)
+            && received[i][15:12] == 4'(ty) && received[i][47:44] == 4'(classes)) count++;
+      end
+      return count;
+    endfunction
+
+    // Dark tiles for blockage, bright ones for fog
+    function void mark_dark_and_bright(iqd_tb_frame frame, int ty);
+      mark_tiles(frame, ty, 9, 11);
+      for (int tx = 13; tx <= 15; tx++) frame.bright_tiles[ty * 16 + tx] = 1'b1;
+    endfunction
+
+    // Frame X ends, and frames Y and Z start before the 16 updates of X's
+    // last tile row can be done. Y takes one commit and Z a second, and a
+    // third is copied at the edge of Z's take, when X's set is in use, Y's is
+    // active and Z's is pending. The third commit is dropped, so the frame
+    // after Z runs under Z's set, and COMMIT_PENDING stays 1 until a fourth
+    // commit is taken. Each set classifies the marked tiles of X's last row
+    // differently, so a copy into X's or Z's set would show.
+    task commit_without_free_set();
+      params_t     set_x;
+      params_t     set_y;
+      params_t     set_z;
+      params_t     set_late;
+      iqd_tb_frame frame_x;
+      iqd_tb_frame frame_y;
+      iqd_tb_frame frame_z;
+      iqd_tb_frame frame;
+      longint      second_edge;
+      longint      third_edge;
+      longint      first_sof;
+      bit          planned;
+      bit [31:0]   value;
+      int          mark;
+      int          dropped_before;
+
+      // Blockage for X, no class for Y, fog and a wider frame for Z, no class
+      // and a taller frame for the dropped commit
+      set_x                 = blockage_params();
+      set_y                 = set_x;
+      set_y.class_enable    = 0;
+      set_z                 = set_x;
+      set_z.class_enable    = 4;
+      set_z.width           = 576;
+      set_late              = set_z;
+      set_late.class_enable = 0;
+      set_late.height       = 80;
+
+      apply_params(set_x);
+      write_params(set_y);
+      check_status("before the commit without a free set");
+
+      // Frames, each sized by the set that it must run under
+      frame_x = make_frame(1);
+      mark_dark_and_bright(frame_x, 15);
+      active              = set_y;
+      frame_y             = make_frame(2);
+      frame_y.fault       = FAULT_TRUNCATED;
+      frame_y.fault_line  = 0;
+      frame_y.fault_group = 4;
+      active  = set_z;
+      frame_z = make_frame(3);
+      mark_dark_and_bright(frame_z, 6);
+
+      mark           = received.size();
+      dropped_before = commits_without_set;
+      first_sof      = sof_cycles.size();
+      planned        = 1'b0;
+
+      fork
+        // Pixels: X, then Y at the next edge, then Z one edge after the third commit
+        begin
+          send_frame(frame_x);
+          second_edge = last_eof_cycle + 8;
+          if ((second_edge % 2) != axi_parity) second_edge++;
+          third_edge = second_edge + 32;
+          planned    = 1'b1;
+          send_frame(frame_y);
+          while (cycle < third_edge) idle_pixels(1);
+          send_frame(frame_z);
+        end
+
+        // Registers: the first commit in X, the second behind Y's take, the
+        // third at the edge before Z's first group
+        begin
+          wait (sof_cycles.size() > first_sof);
+          commit();
+          write_params(set_z);
+          wait (planned);
+          axi_write_at(second_edge, ADDR_COMMIT, 32'h1);
+          axi_write(ADDR_GEOMETRY, geometry_word(set_late.width, set_late.height));
+          axi_write(ADDR_CLASS_ENABLE, 32'(set_late.class_enable));
+          commit_drop_cycle = third_edge + 1;
+          axi_write_at(third_edge, ADDR_COMMIT, 32'h1);
+        end
+      join
+
+      if (sof_cycles.size() != first_sof + 3 || sof_cycles[first_sof + 2] != third_edge + 1)
+        fail($sformatf("frame Z did not start at edge %0d, one after the third commit", third_edge + 1));
+      if (commits_without_set != dropped_before + 1)
+        fail("the third commit did not meet the start of frame Z");
+      drain();
+      if (class_regions(mark, 1, 15, 1) != 1 || row_regions(mark, 1, 15) != 1)
+        fail($sformatf("frame X: %0d regions in its last tile row, expected one of blockage", row_regions(mark, 1, 15)));
+      if (class_regions(mark, 3, 6, 4) != 1 || row_regions(mark, 3, 6) != 1)
+        fail($sformatf("frame Z: %0d regions in tile row 6, expected one of fog", row_regions(mark, 3, 6)));
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b1 || value[EVENT_COMMIT_TAKEN] !== 1'b1)
+        fail($sformatf("after the commit without a free set: STATUS %h", value));
+      check_status("commit without a free set");
+
+      // The next frame takes no commit and keeps Z's set
+      frame = make_frame(4);
+      mark_dark_and_bright(frame, 2);
+      mark  = received.size();
+      send_frame(frame);
+      drain();
+      if (class_regions(mark, 4, 2, 4) != 1 || row_regions(mark, 4, 2) != 1)
+        fail($sformatf("frame after Z: %0d regions in tile row 2, expected one of fog", row_regions(mark, 4, 2)));
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b1 || value[EVENT_COMMIT_TAKEN] !== 1'b0)
+        fail($sformatf("frame after the dropped commit: STATUS %h", value));
+      check_status("frame after the dropped commit");
+
+      // A later commit of the same staging is taken
+      commit();
+      wait_cycles(6);
+      active = set_late;
+      frame  = make_frame(5);
+      mark_dark_and_bright(frame, 3);
+      mark   = received.size();
+      send_frame(frame);
+      drain();
+      if (row_regions(mark, 5, 3) != 0)
+        fail($sformatf("frame after the later commit: %0d regions in tile row 3, expected none", row_regions(mark, 5, 3)));
+      axi_read(ADDR_STATUS, value);
+      if (value[17] !== 1'b0 || value[EVENT_COMMIT_TAKEN] !== 1'b1)
+        fail($sformatf("frame after the later commit: STATUS %h", value));
+      check_status("later commit taken");
     endtask
 
     // =========================================================================
@@ -2801,8 +3001,11 @@ package iqd_tb_bench_pkg;
       irq_rise_cycle = 0;
       irq_fall_cycle = 0;
       commit_pending = 1'b0;
+      commit_held    = 1'b0;
+      commit_drop_cycle = -1;
       commits_applied = 0;
       commits_dropped = 0;
+      commits_without_set = 0;
       groups_accepted = 0;
       last_group_cycle = 0;
       last_eof_cycle = -1;
