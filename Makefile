@@ -14,6 +14,7 @@ KIT         := $(BUILD)/kit/asap7
 FLOW        := $(BUILD)/flow
 STAMPS      := $(FLOW)/stamps
 REPORTS     := $(FLOW)/reports
+ECO1        := $(BUILD)/eco1
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
 PYTHON      ?= python3
@@ -217,24 +218,32 @@ ci-route: check-route
 
 ci-checks: check-floorplan check-withdrawn check-selftest check-xcheck-rtl
 
+# CI adds the function checks of ECO 1, the 1.0 final stage and the ECO stage
+# with its proof, and leaves out the GDS, the views and both sign-off runs.
 ci:
-	$(PYTHON) scripts/run_steps.py ci-function ci-flow ci-route early equivalence ci-checks
+	$(PYTHON) scripts/run_steps.py ci-function eco1-function ci-flow ci-route early equivalence ci-checks \
+	    eco1 eco1-check-route eco1-equivalence
 
-# The whole sign-off run, after the project's own checks of the final layout.
-# Every step runs, and the count of failed steps ends the target.
+# The whole sign-off run of 1.0 and of ECO 1, after the project's own checks
+# of each final layout. Every step runs, and the count of failed steps ends the
+# target.
 signoff: clean
 	$(MAKE) final views
+	$(MAKE) eco1-final eco1-views
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW)/final/$(TOP).def --out $(BUILD)/layout.png
+	$(PYTHON) scripts/layout_picture.py --def $(ECO1)/final/$(TOP).def --out $(ECO1)/layout.png
 	$(PYTHON) scripts/run_steps.py check-floorplan check-withdrawn check-route check-vt check-scan \
 	    check-clocks check-views check-xcheck-netlist check-selftest check-selftest-layout \
-	    check-selftest-views signoff-run
+	    check-selftest-views signoff-run \
+	    eco1-check-floorplan eco1-check-withdrawn eco1-check-route eco1-check-vt eco1-check-scan \
+	    eco1-check-clocks eco1-check-views eco1-check-xcheck-netlist eco1-signoff-run
 
 .PHONY: signoff-run
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(FLOW) $(BUILD)/kit
+	rm -rf $(FLOW) $(ECO1) $(BUILD)/kit
 
 # ------------------------------------------------------------------------------
 # Testbench and simulation
@@ -242,3 +251,4 @@ clean:
 
 include tb/bench.mk
 include mk/checks.mk
+include mk/eco1.mk

@@ -11,6 +11,7 @@ declare -A packages=(
   [tclsh]=tcl
   [sha256sum]=coreutils
   [git]=git
+  [patch]=patch
 )
 
 missing=()
