@@ -110,10 +110,10 @@ reason = "the two gates of the loss flag's 1.0 cone that drive nothing after the
 # ------------------------------------------------------------------------------
 
 # The 1.0 rule of the loss flag, planted in the patched copy, must fail the
-# bench case that checks the summary after a dropped one.
+# bench case that checks the summaries after a dropped one.
 [[fault]]
 patch = "tests/cases/eco1_loss_rule_1_0.patch"
-fails = "bench:test=loss_next"
+fails = "bench:run/test=loss_next"
 
 # ------------------------------------------------------------------------------
 # Goals of the ECO
