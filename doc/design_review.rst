@@ -142,6 +142,6 @@ result.
    * - S6
      - A full report queue drops the summary word that should record the loss.
      - minor
-     - None in the design. The specification states that the monitor finds the frame from the per-camera ``FRAME`` numbers and ``STATUS.LOSS``.
-     - ``test=backpressure``: ``rpt_ready`` low through three frames of 16 regions, then with one word taken during the third frame
-     - passes; known weakness: the summary of the frame after the dropped one reads without the loss flag
+     - Release 1.0: none in the design, and the monitor finds the frame from the per-camera ``FRAME`` numbers and ``STATUS.LOSS``. Release 1.1 (functional ECO 1): a dropped summary leaves the loss flag set, so the next queued summary, of any camera, carries ``LOSS`` = 1.
+     - ``test=backpressure``: ``rpt_ready`` low through three frames of 16 regions, then with one word taken during the third frame. Release 1.1 adds ``test=loss_next``: one dropped summary, then the next two summaries checked for ``LOSS`` = 1 and 0, once after the stall and once with a word taken in it
+     - 1.0: passes, and the summary after the dropped one reads without the flag. 1.1: ``test=loss_next`` fails on the 1.0 RTL (``expected loss 1``) and passes on the patched RTL, as do all other runs (record of ECO 1)

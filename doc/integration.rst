@@ -388,6 +388,21 @@ table below, in ps (run 16 printed the same table).
 
     check_views: PASS
 
+7.4 Release 1.1
+---------------
+
+Release 1.1 changes the report queue's loss flag by a functional ECO on the
+routed layout of 1.0 (5 cells added and 2 removed beside the flag's
+register, 20 nets routed again). Its views come from ``make eco1-views`` in
+``build/eco1/views`` and replace those of 1.0 one for one. The outline,
+pins, pin layers, clock pins and port budgets are unchanged. The view check
+of 1.1 prints the table above, but for the ``rpt_ready`` rows (setup 34.5
+and -5.8 ps, hold 205.9 and 148.9 ps at slow and fast) and the slow ``rst_n``
+setup (-46.9 ps), so no worst port of a group moves by more than 0.2 ps.
+The LEF's obstructions differ where the 20 nets run. A chip that integrated
+1.0 must take the new GDS, LEF, Liberty, netlist and SPEF together. The
+Liberty files were compared by the view check's table only, not arc by arc.
+
 8 Kit set-up
 ============
 

@@ -16,3 +16,20 @@ lieksa_iqd,setup_slack_ns,0.009403
 lieksa_iqd,synth_cells,66322
 lieksa_iqd,timed_endpoints,59508
 lieksa_iqd,wire_length_um,652351
+lieksa_iqd_eco1,bench_cycles,98982
+lieksa_iqd_eco1,bench_groups_per_kcycle,1000
+lieksa_iqd_eco1,bench_tile_update_cycles,8
+lieksa_iqd_eco1,bench_window_end_ns,64588
+lieksa_iqd_eco1,bench_window_start_ns,6097
+lieksa_iqd_eco1,cell_area_um2,12142.9
+lieksa_iqd_eco1,core_area_um2,66318.3
+lieksa_iqd_eco1,die_area_um2,68607.7
+lieksa_iqd_eco1,excepted_endpoints,0
+lieksa_iqd_eco1,exceptions,2
+lieksa_iqd_eco1,hold_slack_ns,0.008893
+lieksa_iqd_eco1,period_ns,0.714
+lieksa_iqd_eco1,power_mw,125.477
+lieksa_iqd_eco1,setup_slack_ns,0.009403
+lieksa_iqd_eco1,synth_cells,65879
+lieksa_iqd_eco1,timed_endpoints,59508
+lieksa_iqd_eco1,wire_length_um,652371

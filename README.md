@@ -1,4 +1,4 @@
-# LIEKSA-IQD release 1.0
+# LIEKSA-IQD release 1.1
 
 LIEKSA-IQD is the image-quality self-diagnosis block of an automotive camera
 processor. It watches the ISP's luma stream of eight cameras for lens
@@ -11,23 +11,34 @@ nowhere.
 
 ![Placement of lieksa_iqd](runs/layout.png)
 
-The picture shows the placed cells of the final layout of the release run
-(layout run 17) by unit (blue pixel datapath, green tile accumulators,
+The picture shows the placed cells of the final layout of release 1.1
+(layout run 18) by unit (blue pixel datapath, green tile accumulators,
 orange classifier, magenta clustering, purple report queue, yellow shadow
 sets, red register block, grey cells without a unit name) and the SRAM
 columns in grey. It is drawn by `scripts/layout_picture.py` from the final
 DEF.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO. In 1.0 a full report
+queue that drops a summary word also clears the loss flag, so the next
+summary reads `LOSS` = 0. In 1.1 a dropped summary leaves the flag set, and
+the next summary that is queued, of any camera, carries `LOSS` = 1, as the
+interface specification states for each release. The change is one
+register's next state. It is a patch (`eco/eco1.patch`) that make applies
+to a copy of the tree, and a scripted stage (`eco/eco1.tcl`) on the final
+routed database of 1.0, which adds 5 cells in free sites beside the
+register, removes the 2 gates that they replace and routes 20 nets again,
+with no cell of 1.0 moved. The bench case `test=loss_next` fails on the
+1.0 RTL and passes on 1.1. Record: [runs/eco1.rst](runs/eco1.rst).
+
 ## Targets and results
 
-The figures below come from the release run, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit `1724266` (layout run
-17 in [runs/README.rst](runs/README.rst), record
-[runs/release_1_0.rst](runs/release_1_0.rst)). Its layout and every
-sign-off figure equal those of run 16, whose record
-[runs/signoff_full5.rst](runs/signoff_full5.rst) gives the paths, port
-groups, crossings and clock trees behind them. Later commits change
-documents and run records only. Paths through the SRAMs rest on
+The figures below come from layout run 18 ([runs/README.rst](runs/README.rst),
+record [runs/eco1.rst](runs/eco1.rst)): the ECO stage built by make at
+commit `3722aa1` on the 1.0 layout, which that build rebuilt byte for byte,
+and the whole sign-off run of the configuration of 1.1,
+`signoff/lieksa_iqd_eco1.toml`. Paths through the SRAMs rest on
 typical-only views, so their timing, power and drop figures are estimates.
 
 | Target | Specification | Measured |
@@ -36,7 +47,7 @@ typical-only views, so their timing, power and drop figures are estimates.
 | Hold, at SS and FF | 0 or more | +8.9 ps (FF), +29.1 ps (SS) |
 | AXI4-Lite clock, 700 MHz from `clk` | synchronous, no asynchronous clock | timed with `clk` as related clocks; crossings check passes |
 | Uncertainty | 20 ps setup, 8 ps hold | in both modes, on both clocks; crossings carry 40 ps more for the skew between the clock ports |
-| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite | as specified; worst port group +29.9 ps setup (`rpt_ready`), +8.9 ps hold (`s_axi_wdata`); port skew 24.7 ps |
+| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite | as specified; worst port group +30.1 ps setup (`rpt_ready`), +8.9 ps hold (`s_axi_wdata`); port skew 24.7 ps |
 | Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.46 ns |
 | Full scan and clock gating | every register a scan flop | 13,195 scan flops in 16 chains, shift simulation passes; 93 clock gates |
 | SLVT share | at most 35% of cells | 6.9% |
@@ -50,7 +61,8 @@ typical-only views, so their timing, power and drop figures are estimates.
 | DRC, LVS | clean | LVS passes; DRC 0 markers |
 | Coverage | 90% of lines and branches | 100% and 100% (three points excluded with reasons) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 80,287 placed, 66,322 synthesized (ORIENTATIONS = 4) |
+| Cells | about 84,000 placed | 80,290 placed, 65,879 synthesized from the patched RTL (ORIENTATIONS = 4) |
+| ECO 1 | only the loss flag's cone changes, no cell of 1.0 moves | 5 cells added, 2 removed, 0 resized, 0 moved, 22 nets routed again (sign-off's count); frozen ports, pins, pin order, outline, clock tree and placement unchanged |
 
 Two results are measured besides sign-off. The project's withdrawn-shape
 check found no view or instance of `fakeram_256x128` in the kit set-up, the
@@ -60,20 +72,32 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-Release 1.0 is **signed off**: the release run passed every project check
-of the final layout (12 passed, 0 failed), and the sign-off command with its
-release bars ended in `SIGNOFF PASS lieksa_iqd: 29 passed`.
-`signoff/pending` lists no open item, and CI (`.ci/run` on a clean clone
-with an empty home folder) passed with 6 passed, 0 failed.
+Release 1.1 is **not yet signed off**. The whole sign-off run of its
+configuration on the build of run 18 passed 29 checks and failed `faults`,
+whose entry named the bench run by its plusarg instead of sign-off's item
+name (`run/test=loss_next`). With the name corrected, `--only bench,faults`
+passed. The project's checks of the ECO layout passed (8 passed, 0 failed),
+and the ECO netlist was proved equal to the patched RTL. The release run of
+1.1, `make signoff SIGNOFF_ARGS=--release` on a clean checkout, comes next.
+Release 1.0 remains signed off by its release run (layout run 17).
+`signoff/pending` lists no open item.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
 withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
 the ECO stage, GDS and views; the view check; the project's checks; CI;
-the release run. Nothing is open.
+functional ECO 1 and its records; the release run of 1.0. Open: the release
+run of 1.1.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
-core of 315.306 x 210.330 um (die 319.626 x 214.650 um).
+core of 315.306 x 210.330 um (die 319.626 x 214.650 um). The RTL in `rtl/`
+is that of 1.0, and 1.1 is the RTL after `eco/eco1.patch`.
+
+Release 1.0 stays buildable from this tree: `make final views` builds its
+layout and views in `build/flow`, and `make signoff-run` signs it off with
+`signoff/lieksa_iqd.toml`. Release 1.1 is built on top of it by `make
+eco1-final eco1-views` in `build/eco1`, and signed off with `make
+eco1-signoff-run`. Commit `1724266` is the release commit of 1.0.
 
 ## Known weaknesses
 
@@ -84,13 +108,21 @@ core of 315.306 x 210.330 um (die 319.626 x 214.650 um).
   reaches.
 - The kit's SRAM views are typical only, so every path, power and drop
   figure that rests on a macro is an estimate.
-- A full report queue drops the summary word of the frame that found it
-  full, and the next summary reads without the loss flag. The monitor finds
-  that frame from the per-camera frame numbers and `STATUS.LOSS`, as the
-  block specification states (design review case S6).
+- In release 1.0 a dropped summary clears the loss flag, and the next
+  summary reads without it (design review case S6). Release 1.1 corrects
+  this. Its bench case drops summaries only: a dropped summary of a frame
+  that also lost region words rests on `test=backpressure`, and a drop at
+  the very edge of a stall's release, or before aborted frames that get no
+  summary, is not reached.
 - A commit that meets a start of frame taking a pending set during the last
   tile row's classification of the frame before finds no free set and is
-  dropped, as the specification states; no test reaches it.
+  dropped, as the specification states. `test=commit` reaches it at one
+  timing (42 cycles after the last group of the frame before) and one
+  arrangement of the three sets, and the set of the frame that is cut short
+  there cannot be seen from the ports.
+- The ECO stage matches gates and buffered copies by the kit's cell names,
+  not by Liberty functions, and patches one register in one fill window. The
+  proofs hold its result.
 - The SRAM clock pins lead the register mean by 61 to 123 ps at SS and 26
   to 71 ps at FF, against the plan's 60 ps; hold into the macros is met.
 
@@ -98,11 +130,16 @@ core of 315.306 x 210.330 um (die 319.626 x 214.650 um).
 
 | Item | Where |
 |---|---|
-| The signed-off block: GDS, LEF, Liberty at SS and FF, netlist, SPEF | `make views`, in `build/flow/views` |
-| Its constraints by mode | `constraints/lieksa_iqd_func.sdc`, `constraints/lieksa_iqd_shift.sdc`; `make views` writes them resolved for the layout as `lieksa_iqd_func.sdc` and `lieksa_iqd_shift.sdc` |
+| The block of release 1.1: GDS, LEF, Liberty at SS and FF, netlist, SPEF | `make eco1-views`, in `build/eco1/views` |
+| The same views of release 1.0 | `make views`, in `build/flow/views` |
+| Its constraints by mode | `constraints/lieksa_iqd_func.sdc`, `constraints/lieksa_iqd_shift.sdc` (both releases); each views folder holds them resolved for its layout as `lieksa_iqd_func.sdc` and `lieksa_iqd_shift.sdc` |
 | The kit set-up script | `scripts/kit_setup.sh` |
 | The memory map of the rebanked arrays | [doc/memory_map.rst](doc/memory_map.rst) |
 | Notes for integration | [doc/integration.rst](doc/integration.rst) |
+
+The views of 1.1 have the pins and outline of 1.0's. The view check gives
+the same table, but for 0.2 ps at `rpt_ready` and 0.1 ps at `rst_n`
+(integration notes, Section 7.4).
 
 ## Building and testing
 
@@ -111,21 +148,27 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), builds the kit set-up, synthesis and the layout at full
-size through detailed routing and the ECO stage, holds the routed figures
-to zero or to `signoff/pending`, runs the early sign-off on the placed
-design, proves the last routed netlist equal to the RTL, and runs the
-project's floorplan, withdrawn-shape, four-state and self-test checks. It
-ends with a line `N passed, M failed`.
+coverage, mutants) on release 1.0 and on the patched copy of 1.1, builds the
+kit set-up, synthesis and the 1.0 layout at full size through detailed
+routing and the ECO stage, holds the routed figures to zero or to
+`signoff/pending`, runs the early sign-off on the placed design, proves the
+last routed netlist equal to the RTL, and runs the project's floorplan,
+withdrawn-shape, four-state and self-test checks. It then runs the 1.0 final
+stage and the ECO 1 stage on it, holds the ECO's routed figures to zero, and
+proves the ECO netlist equal to the patched RTL. It ends with a line
+`N passed, M failed`. CI leaves out the GDS, the views, the project's checks
+of the final layouts and both whole sign-off runs, which `make signoff`
+runs.
 
-`make signoff` rebuilds everything from a clean tree to GDS and the hand-off
-views, runs the project's checks of the final layout (scan shift through
-every chain, clock report at SS and FF, view check, SLVT share, withdrawn
-shape, floorplan, routed figures, four-state netlist run, self-tests) and
-the whole sign-off run (`SIGNOFF_ARGS=--release` for the release bars,
-`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`). `make views` writes
-the hand-off views into `build/flow/views`. `build/` may be a link to a
-folder elsewhere; make rebuilds everything in it from committed files.
+`make signoff` rebuilds everything from a clean tree: the 1.0 layout, GDS
+and views, then the ECO and its GDS and views. It runs the project's checks
+of the final layout of 1.0 (scan shift through every chain, clock report at
+SS and FF, view check, SLVT share, withdrawn shape, floorplan, routed
+figures, four-state netlist run, self-tests) and the whole sign-off run of
+1.0, then the same checks of the ECO layout and the whole sign-off run of
+1.1 (`SIGNOFF_ARGS=--release` for the release bars, `SIGNOFF_ARGS=--record`
+to renew `runs/signoff.csv`). `build/` may be a link to a folder elsewhere;
+make rebuilds everything in it from committed files.
 
 ## Tools
 
