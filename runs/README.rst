@@ -54,6 +54,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 16   run 15, clean checkout        final       30.7       0.0         8.8         0         0      12,143
 17   release, clean checkout       final       30.7       0.0         8.8         0         0      12,143
 18   ECO 1 on the run 17 layout    eco1        30.7       0.0         8.8         0         0      12,143
+19   release 1.1, clean checkout   eco1        30.7       0.0         8.8         0         0      12,143
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -74,7 +75,9 @@ same rebuild from a clean checkout, with the sign-off command's release bars,
 gave SIGNOFF PASS and the same layout. Run 18 is functional ECO 1 of
 release 1.1 on the final database of run 17: 5 cells added, 2 removed and
 20 nets routed again, with no cell of 1.0 moved and the worst slack of each
-mode and corner within 0.1 ps of run 17's.
+mode and corner within 0.1 ps of run 17's. Run 19 is the release run of 1.1:
+``make signoff`` with the release bars on a clean checkout rebuilt both
+layouts as in runs 17 and 18 and gave SIGNOFF PASS for both configurations.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -108,4 +111,5 @@ Record                          Subject
 ``signoff_full5.rst``           closing run under the updated limits (run 16)
 ``release_1_0.rst``             release run of 1.0 (run 17)
 ``eco1.rst``                    functional ECO 1, the loss flag (run 18)
+``release_1_1.rst``             release run of 1.1 (run 19)
 ==============================  ====================================================

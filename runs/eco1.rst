@@ -31,8 +31,10 @@ The RTL, model, bench and specification changes are ``eco/eco1.patch``.
 ``make eco1-tree`` applies it to a copy of the committed sources in
 ``build/eco1/tree``, and ``make eco1-synth`` synthesizes the patched RTL. The
 1.0 sources, constraints, scripts and layout are untouched. Rebuilt after
-the change to the make files, the 1.0 final database, DEF and GDS were byte
-for byte those of the release run of 1.0 (run 17).
+the change to the make files, the 1.0 final database and DEF were byte for
+byte those of the release run of 1.0 (run 17). The release run of 1.1
+(run 19) rebuilt the 1.0 GDS too, which equals run 17's but for the dates
+in its library and structure headers.
 
 2 Test
 ======

@@ -12,7 +12,7 @@ nowhere.
 ![Placement of lieksa_iqd](runs/layout.png)
 
 The picture shows the placed cells of the final layout of release 1.1
-(layout run 18) by unit (blue pixel datapath, green tile accumulators,
+(layout run 19, the same as run 18) by unit (blue pixel datapath, green tile accumulators,
 orange classifier, magenta clustering, purple report queue, yellow shadow
 sets, red register block, grey cells without a unit name) and the SRAM
 columns in grey. It is drawn by `scripts/layout_picture.py` from the final
@@ -34,12 +34,18 @@ with no cell of 1.0 moved. The bench case `test=loss_next` fails on the
 
 ## Targets and results
 
-The figures below come from layout run 18 ([runs/README.rst](runs/README.rst),
-record [runs/eco1.rst](runs/eco1.rst)): the ECO stage built by make at
-commit `3722aa1` on the 1.0 layout, which that build rebuilt byte for byte,
-and the whole sign-off run of the configuration of 1.1,
-`signoff/lieksa_iqd_eco1.toml`. Paths through the SRAMs rest on
-typical-only views, so their timing, power and drop figures are estimates.
+The figures below come from the release run of 1.1, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit `d2d3340` (layout run
+19 in [runs/README.rst](runs/README.rst), record
+[runs/release_1_1.rst](runs/release_1_1.rst)), for the sign-off
+configuration of 1.1, `signoff/lieksa_iqd_eco1.toml`. Its layout and every
+sign-off figure equal those of run 18, whose record
+[runs/eco1.rst](runs/eco1.rst) compares them with release 1.0. The same run
+rebuilt release 1.0 into the layout of its own release run (layout run 17,
+[runs/release_1_0.rst](runs/release_1_0.rst)) and signed it off again. Later
+commits change documents and run records only. Paths through the SRAMs rest
+on typical-only views, so their timing, power and drop figures are
+estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -72,22 +78,21 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-Release 1.1 is **not yet signed off**. The whole sign-off run of its
-configuration on the build of run 18 passed 29 checks and failed `faults`,
-whose entry named the bench run by its plusarg instead of sign-off's item
-name (`run/test=loss_next`). With the name corrected, `--only bench,faults`
-passed. The project's checks of the ECO layout passed (8 passed, 0 failed),
-and the ECO netlist was proved equal to the patched RTL. The release run of
-1.1, `make signoff SIGNOFF_ARGS=--release` on a clean checkout, comes next.
-Release 1.0 remains signed off by its release run (layout run 17).
-`signoff/pending` lists no open item.
+Release 1.1 is **signed off**: the release run passed every project check
+of both final layouts and both sign-off runs (21 passed, 0 failed). The
+sign-off command with its release bars ended in `SIGNOFF PASS
+lieksa_iqd_eco1: 31 passed` for 1.1 and `SIGNOFF PASS lieksa_iqd: 29
+passed` for 1.0. `signoff/pending` lists no open item, and CI (`.ci/run` on
+a clean clone with an empty home folder) passed with 10 passed, 0 failed in
+17 minutes, on commit `7863bb7`, whose sources equal those of the release
+commit.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
 withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
-the ECO stage, GDS and views; the view check; the project's checks; CI;
-functional ECO 1 and its records; the release run of 1.0. Open: the release
-run of 1.1.
+the timing-repair stage, GDS and views; the view check; the project's
+checks; CI; functional ECO 1; the release runs of 1.0 and 1.1. Nothing is
+open.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
 core of 315.306 x 210.330 um (die 319.626 x 214.650 um). The RTL in `rtl/`
@@ -130,7 +135,7 @@ eco1-signoff-run`. Commit `1724266` is the release commit of 1.0.
 
 | Item | Where |
 |---|---|
-| The block of release 1.1: GDS, LEF, Liberty at SS and FF, netlist, SPEF | `make eco1-views`, in `build/eco1/views` |
+| The signed-off block of release 1.1: GDS, LEF, Liberty at SS and FF, netlist, SPEF | `make eco1-views`, in `build/eco1/views` |
 | The same views of release 1.0 | `make views`, in `build/flow/views` |
 | Its constraints by mode | `constraints/lieksa_iqd_func.sdc`, `constraints/lieksa_iqd_shift.sdc` (both releases); each views folder holds them resolved for its layout as `lieksa_iqd_func.sdc` and `lieksa_iqd_shift.sdc` |
 | The kit set-up script | `scripts/kit_setup.sh` |
