@@ -177,6 +177,9 @@ check-selftest: $(FLOW)/floorplan.def $(FLOW)/place.def
 	@status=0; $(PYTHON) scripts/check_route.py --figures tests/cases/route_figures_bad.txt \
 	    --pending /dev/null || status=$$?; \
 	    test $$status -eq 1 || { echo "selftest: check_route gave $$status on figures with violations"; exit 1; }
+	@status=0; $(PYTHON) scripts/check_route.py --figures tests/cases/route_figures_bad.txt \
+	    --pending tests/cases/pending_other_config.txt --name $(TOP) || status=$$?; \
+	    test $$status -eq 1 || { echo "selftest: check_route gave $$status with another configuration's rows"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/withdrawn_netlist.v || status=$$?; \
 	    test $$status -eq 1 || { echo "selftest: check_withdrawn gave $$status on a netlist with the shape"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/no_such_netlist.v || status=$$?; \
@@ -208,11 +211,11 @@ ci-flow: kit synth eco
 
 # The routed layout, before and after the ECO stage, holds no router
 # violation, open net, unconstrained endpoint, unmatched constraint, illegal
-# macro or loose supply, and no negative slack that signoff/pending does not
+# macro or loose supply, and no negative slack that tb/pending does not
 # list.
 check-route: $(FLOW)/eco.odb
-	$(PYTHON) scripts/check_route.py --figures $(REPORTS)/route.figures --pending signoff/pending
-	$(PYTHON) scripts/check_route.py --figures $(REPORTS)/eco.figures --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --figures $(REPORTS)/route.figures --pending tb/pending
+	$(PYTHON) scripts/check_route.py --figures $(REPORTS)/eco.figures --pending tb/pending
 
 ci-route: check-route
 

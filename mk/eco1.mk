@@ -108,7 +108,7 @@ $(ECO1_LAYOUT_CHECKS): eco1-check-%:
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) check-$*
 
 eco1-check-route: $(ECO1)/final.odb
-	$(PYTHON) scripts/check_route.py --figures $(ECO1)/reports/eco1.figures --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --figures $(ECO1)/reports/eco1.figures --pending tb/pending --name $(TOP)_eco1
 
 # The ECO moves no cell, so its final layout is held to the floorplan of 1.0.
 eco1-check-floorplan: $(FLOW)/floorplan.def $(ECO1)/final/$(TOP).def

@@ -11,7 +11,7 @@ import sys
 
 # Figures that must be zero, with the pending key that may excuse each
 ZERO_FIGURES = {
-    "router_drc": "lieksa_iqd:routing",
+    "router_drc": "routing",
     "unrouted_nets": None,
     "unconstrained_endpoints": None,
     "unmatched_constraints": None,
@@ -21,14 +21,14 @@ ZERO_FIGURES = {
 
 # Slack figures in ps and the pending item that may excuse each
 SLACK_FIGURES = {
-    "setup_wns_func_slow": "lieksa_iqd:slack:setup/func/SS",
-    "hold_wns_func_slow": "lieksa_iqd:slack:hold/func/SS",
-    "setup_wns_func_fast": "lieksa_iqd:slack:setup/func/FF",
-    "hold_wns_func_fast": "lieksa_iqd:slack:hold/func/FF",
-    "setup_wns_shift_slow": "lieksa_iqd:slack:setup/shift/SS",
-    "hold_wns_shift_slow": "lieksa_iqd:slack:hold/shift/SS",
-    "setup_wns_shift_fast": "lieksa_iqd:slack:setup/shift/FF",
-    "hold_wns_shift_fast": "lieksa_iqd:slack:hold/shift/FF",
+    "setup_wns_func_slow": "slack:setup/func/SS",
+    "hold_wns_func_slow": "slack:hold/func/SS",
+    "setup_wns_func_fast": "slack:setup/func/FF",
+    "hold_wns_func_fast": "slack:hold/func/FF",
+    "setup_wns_shift_slow": "slack:setup/shift/SS",
+    "hold_wns_shift_slow": "slack:hold/shift/SS",
+    "setup_wns_shift_fast": "slack:setup/shift/FF",
+    "hold_wns_shift_fast": "slack:hold/shift/FF",
 }
 
 
@@ -61,19 +61,20 @@ def read_pending(path):
     return keys
 
 
-def excused(key, pending):
+def excused(name, key, pending):
+    """A row excuses the item when its key names the item, its check, its
+    check with any item, the configuration with any check, or anything."""
     if key is None:
         return False
-    if key in pending:
-        return True
-    check = ":".join(key.split(":")[:2])
-    return check in pending or f"{check}:*" in pending
+    check = key.split(":")[0]
+    return bool(pending & {f"{name}:{key}", f"{name}:{check}", f"{name}:{check}:*", f"{name}:*", "*"})
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
+    parser.add_argument("--name", default="lieksa_iqd", help="sign-off configuration that the rows name")
     arguments = parser.parse_args()
 
     try:
@@ -89,10 +90,10 @@ def main():
             continue
         value = figures[name]
         bad = value < 0 if name in SLACK_FIGURES else value != 0
-        if bad and not excused(key, pending):
+        if bad and not excused(arguments.name, key, pending):
             failures.append(f"{name} = {value:g}")
         elif bad:
-            print(f"check_route: {name} = {value:g}, listed as {key}")
+            print(f"check_route: {name} = {value:g}, listed as {arguments.name}:{key}")
 
     for failure in failures:
         print(f"check_route: FAIL, {failure}")

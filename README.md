@@ -82,7 +82,7 @@ Release 1.1 is **signed off**: the release run passed every project check
 of both final layouts and both sign-off runs (21 passed, 0 failed). The
 sign-off command with its release bars ended in `SIGNOFF PASS
 lieksa_iqd_eco1: 31 passed` for 1.1 and `SIGNOFF PASS lieksa_iqd: 29
-passed` for 1.0. `signoff/pending` lists no open item, and CI (`.ci/run` on
+passed` for 1.0. `tb/pending` lists no open item of 1.0 or 1.1, and CI (`.ci/run` on
 a clean clone with an empty home folder) passed with 10 passed, 0 failed in
 17 minutes, on commit `7863bb7`, whose sources equal those of the release
 commit.
@@ -156,7 +156,7 @@ It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) on release 1.0 and on the patched copy of 1.1, builds the
 kit set-up, synthesis and the 1.0 layout at full size through detailed
 routing and the ECO stage, holds the routed figures to zero or to
-`signoff/pending`, runs the early sign-off on the placed design, proves the
+`tb/pending`, runs the early sign-off on the placed design, proves the
 last routed netlist equal to the RTL, and runs the project's floorplan,
 withdrawn-shape, four-state and self-test checks. It then runs the 1.0 final
 stage and the ECO 1 stage on it, holds the ECO's routed figures to zero, and
