@@ -60,13 +60,18 @@ define equivalence_proof
 endef
 
 # The last routed netlist of 1.0, after the ECO stage, against the RTL
-.PHONY: equivalence eco1-equivalence
+.PHONY: equivalence eco1-equivalence grade-equivalence
 equivalence: $(FLOW)/eco.odb
 	$(call equivalence_proof,$(FLOW)/eco.odb,$(FLOW)/equivalence,$(RTL_FILES),$(FLOW)/synth)
 
 # The netlist of functional ECO 1 against the patched RTL
 eco1-equivalence: $(ECO1)/final.odb
 	$(call equivalence_proof,$(ECO1)/final.odb,$(ECO1)/equivalence,$(ECO1_RTL),$(ECO1)/synth)
+
+# The last routed netlist of the 1.5 GHz grade, after its ECO stage, against
+# the 1.1 sources that it implements
+grade-equivalence: $(GRADE)/eco.odb $(GRADE)/design.json
+	$(call equivalence_proof,$(GRADE)/eco.odb,$(GRADE)/equivalence,$(GRADE_RTL),$(GRADE)/synth)
 
 # ------------------------------------------------------------------------------
 # Simulation
