@@ -15,6 +15,7 @@ FLOW        := $(BUILD)/flow
 STAMPS      := $(FLOW)/stamps
 REPORTS     := $(FLOW)/reports
 ECO1        := $(BUILD)/eco1
+GRADE       := $(BUILD)/grade
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
 PYTHON      ?= python3
@@ -43,8 +44,8 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(ope
 define content_stamp
 	@mkdir -p $(dir $@)
 	@{ for input in $(filter-out FORCE,$^); do sha256sum "$$input"; done; \
-	   printf '%s\n' $(call quote,$(1)); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	   printf '%s\n' $(call quote,$(1)); } | sha256sum > $@.$$PPID.new
+	@if cmp -s $@.$$PPID.new $@; then rm -f $@.$$PPID.new; else mv -f $@.$$PPID.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 quote = '$(subst ','\'',$(1))'
 
@@ -221,11 +222,16 @@ ci-route: check-route
 
 ci-checks: check-floorplan check-withdrawn check-selftest check-xcheck-rtl
 
-# CI adds the function checks of ECO 1, the 1.0 final stage and the ECO stage
-# with its proof, and leaves out the GDS, the views and both sign-off runs.
+# CI adds the function checks of ECO 1 and of the 1.5 GHz grade, the ECO stage
+# of 1.1 with its proof, and the grade's flow through its ECO stage beside the
+# 1.0 flow, with its route check, early sign-off and proof. It leaves out the
+# GDS, the views and the whole sign-off runs. Steps joined by + run side by
+# side, the function checks at 5 threads each.
 ci:
-	$(PYTHON) scripts/run_steps.py ci-function eco1-function ci-flow ci-route early equivalence ci-checks \
-	    eco1 eco1-check-route eco1-equivalence
+	$(MAKE) --no-print-directory kit grade-design
+	SIGNOFF_THREADS=5 $(PYTHON) scripts/run_steps.py ci-function+eco1-function+grade-function \
+	    ci-flow+grade-eco ci-route grade-check-route early+grade-early equivalence grade-equivalence \
+	    ci-checks eco1 eco1-check-route eco1-equivalence
 
 # The whole sign-off run of 1.0 and of ECO 1, after the project's own checks
 # of each final layout. Every step runs, and the count of failed steps ends the
@@ -233,20 +239,25 @@ ci:
 signoff: clean
 	$(MAKE) final views
 	$(MAKE) eco1-final eco1-views
+	$(MAKE) grade-final grade-views
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW)/final/$(TOP).def --out $(BUILD)/layout.png
 	$(PYTHON) scripts/layout_picture.py --def $(ECO1)/final/$(TOP).def --out $(ECO1)/layout.png
+	$(PYTHON) scripts/layout_picture.py --def $(GRADE)/final/$(TOP).def --out $(GRADE)/layout.png
 	$(PYTHON) scripts/run_steps.py check-floorplan check-withdrawn check-route check-vt check-scan \
 	    check-clocks check-views check-xcheck-netlist check-selftest check-selftest-layout \
 	    check-selftest-views signoff-run \
 	    eco1-check-floorplan eco1-check-withdrawn eco1-check-route eco1-check-vt eco1-check-scan \
-	    eco1-check-clocks eco1-check-views eco1-check-xcheck-netlist eco1-signoff-run
+	    eco1-check-clocks eco1-check-views eco1-check-xcheck-netlist eco1-signoff-run \
+	    grade-check-floorplan grade-check-withdrawn grade-check-route grade-check-vt grade-check-scan \
+	    grade-check-clocks grade-check-views grade-check-xcheck-netlist grade-check-selftest-views \
+	    grade-check-selftest-clock-reference grade-signoff-run
 
 .PHONY: signoff-run
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(FLOW) $(ECO1) $(BUILD)/kit
+	rm -rf $(FLOW) $(ECO1) $(GRADE) $(BUILD)/kit
 
 # ------------------------------------------------------------------------------
 # Testbench and simulation
@@ -255,3 +266,5 @@ clean:
 include tb/bench.mk
 include mk/checks.mk
 include mk/eco1.mk
+include mk/grade.mk
+include mk/grade_checks.mk

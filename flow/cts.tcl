@@ -35,8 +35,22 @@ puts "cts: [dict size $sram_clocks] SRAM clock nets taken off the tree"
 # Trees
 # ------------------------------------------------------------------------------
 
+# Register clock gates of another cell
+if {$clock_gate_cell ne ""} {
+    set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+    set gate_count 0
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $inst swapMaster $gate_master
+            incr gate_count
+        }
+    }
+    detailed_placement
+    puts "cts: $gate_count clock gates now $clock_gate_cell"
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -apply_ndr none
+    -max_skew $clock_max_skew {*}$clock_tree_options
 
 # From here on the mean register arrival is measured on the tree.
 set ::clock_tree_built 1
@@ -160,15 +174,33 @@ foreach pass {1 2} {
 
 # Crossings between the domains are timed within one core period, so the
 # smaller axi_clk tree is delayed at its root to the latency of the clk tree.
-set balance_count 0
-while {[mean_clock_arrival clk func_slow] - [mean_clock_arrival axi_clk func_slow] > $clock_balance_tolerance} {
-    insert_buffer -buffer_cell $clock_balance_buffer -net [[$block findBTerm axi_clk] getNet] \
-        -buffer_name axi_clk_delay -net_name axi_clk_delay
-    estimate_parasitics -placement
-    if {[incr balance_count] > 40} { error "cts: axi_clk tree does not reach the clk latency" }
+# Where the trees have insertion targets, each is delayed at its port toward
+# its own, taken on placement as the target less what routing has been seen to
+# take off the estimate. The ECO stage trims both on the routed layout.
+if {[dict size $clock_insertion_target]} {
+    foreach clock {clk axi_clk} {
+        set wanted [expr {[dict get $clock_insertion_target $clock func_slow] - [dict get $clock_routing_gain $clock]}]
+        set balance_count 0
+        while {[mean_clock_arrival $clock func_slow] < $wanted - $clock_balance_tolerance} {
+            insert_buffer -buffer_cell $clock_balance_buffer -net [[$block findBTerm $clock] getNet] \
+                -buffer_name ${clock}_delay -net_name ${clock}_delay
+            estimate_parasitics -placement
+            if {[incr balance_count] > 40} { error "cts: $clock tree does not reach its target" }
+        }
+        puts [format "cts: %d buffers ahead of the %s tree, latency %.1f ps against %.1f ps" $balance_count \
+                  $clock [mean_clock_arrival $clock func_slow] $wanted]
+    }
+} else {
+    set balance_count 0
+    while {[mean_clock_arrival clk func_slow] - [mean_clock_arrival axi_clk func_slow] > $clock_balance_tolerance} {
+        insert_buffer -buffer_cell $clock_balance_buffer -net [[$block findBTerm axi_clk] getNet] \
+            -buffer_name axi_clk_delay -net_name axi_clk_delay
+        estimate_parasitics -placement
+        if {[incr balance_count] > 40} { error "cts: axi_clk tree does not reach the clk latency" }
+    }
+    puts [format "cts: %d buffers ahead of the axi_clk tree, latency %.1f ps against %.1f ps" $balance_count \
+              [mean_clock_arrival axi_clk func_slow] [mean_clock_arrival clk func_slow]]
 }
-puts [format "cts: %d buffers ahead of the axi_clk tree, latency %.1f ps against %.1f ps" $balance_count \
-          [mean_clock_arrival axi_clk func_slow] [mean_clock_arrival clk func_slow]]
 detailed_placement
 
 # ------------------------------------------------------------------------------

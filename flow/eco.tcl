@@ -63,7 +63,78 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/eco/route.spef
 read_spef  $build_dir/eco/route.spef
 
-set misses [eco_misses]
+# The trunk of a tree: the cells from its port to the first that drives more
+# than one cell, which every register of the clock sits behind.
+proc clock_trunk {clock} {
+    set trunk {}
+    set net [[[ord::get_db_block] findBTerm $clock] getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1} break
+        set inst [lindex $loads 0]
+        if {[[$inst getMaster] getName] ni $::clock_trim_cells} break
+        lappend trunk $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $trunk
+}
+
+proc inst_pin {inst pin} { return "[string map {\\ {}} [$inst getName]]/$pin" }
+
+# Distance of each tree's mean register arrival from its target, by clock and
+# scene. A trunk change moves every register alike, so the mean is the
+# measured one moved by the change at the trunk's last cell.
+proc insertion_errors {} {
+    set errors {}
+    dict for {clock targets} $::clock_insertion_target {
+        dict for {scene target} $targets {
+            set end [pin_clock_arrival [dict get $::trunk_ends $clock] $clock $scene]
+            set mean [expr {[dict get $::base_means $clock $scene] + $end - [dict get $::base_means $clock end_$scene]}]
+            dict set errors $clock $scene [expr {$mean - $target}]
+        }
+    }
+    return $errors
+}
+
+proc insertion_cost {errors} {
+    set cost 0.0
+    dict for {clock scenes} $errors {
+        dict for {scene error} $scenes { set cost [expr {$cost + $error * $error}] }
+    }
+    return $cost
+}
+
+proc insertion_worst {errors} {
+    set worst 0.0
+    dict for {clock scenes} $errors {
+        dict for {scene error} $scenes { set worst [expr {max($worst, abs($error))}] }
+    }
+    return $worst
+}
+
+set insertion_misses {}
+set trunk_ends {}
+set base_means {}
+dict for {clock targets} $clock_insertion_target {
+    set trunk [clock_trunk $clock]
+    if {![llength $trunk]} { error "eco: $clock has no trunk to trim" }
+    set end [inst_pin [lindex $trunk end] Y]
+    dict set trunk_ends $clock $end
+    dict for {scene target} $targets {
+        set mean [mean_clock_arrival $clock $scene]
+        dict set base_means $clock $scene $mean
+        dict set base_means $clock end_$scene [pin_clock_arrival $end $clock $scene]
+        puts [format "eco: %s at %s, mean register arrival %.1f ps against %.1f ps" $clock $scene $mean $target]
+        if {abs($mean - $target) > $clock_insertion_tolerance} {
+            lappend insertion_misses [format "insertion %s %s %+.1f ps" $clock $scene [expr {$mean - $target}]]
+        }
+    }
+}
+
+set misses [concat [eco_misses] $insertion_misses]
 foreach miss $misses { puts "eco: miss $miss" }
 set cells_before [eco_cell_count]
 set rounds   0
@@ -93,6 +164,63 @@ if {[llength $misses]} {
 
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
+
+    # A tree late by more than half a trunk buffer loses trunk buffers ahead of
+    # its root, and one early by as much gains buffers at its port. Trunk cells
+    # then take, one change at a time, the sizes that bring the means nearest
+    # their targets at both scenes.
+    if {[llength $insertion_misses]} {
+        dict for {clock targets} $clock_insertion_target {
+            for {set step 0} {$step < 8} {incr step} {
+                set late [dict get [insertion_errors] $clock func_slow]
+                set trunk [clock_trunk $clock]
+                if {$late > 0 && [llength $trunk] > 1} {
+                    set pad [lindex $trunk 0]
+                    set delay [expr {[pin_clock_arrival [inst_pin $pad Y] $clock func_slow] -
+                                     [pin_clock_arrival [inst_pin $pad A] $clock func_slow]}]
+                    if {$late < $delay / 2} break
+                    puts [format "eco: %s trunk cell %s taken out, %.1f ps late" $clock [$pad getName] $late]
+                    remove_buffers [list [string map {\\ {}} [$pad getName]]]
+                } elseif {$late < 0} {
+                    set port_net [[[$block findBTerm $clock] getNet] getName]
+                    set pad [insert_buffer -buffer_cell $clock_balance_buffer -net [get_nets $port_net] \
+                                 -buffer_name ${clock}_trim -net_name ${clock}_trim]
+                    set delay [expr {[dict get [insertion_errors] $clock func_slow] - $late}]
+                    if {-$late < $delay / 2} {
+                        remove_buffers [list [get_full_name $pad]]
+                        break
+                    }
+                    puts [format "eco: %s trunk cell %s put in, %.1f ps early" $clock [get_full_name $pad] [expr {-$late}]]
+                } else {
+                    break
+                }
+            }
+        }
+
+        set errors [insertion_errors]
+        for {set step 0} {$step < 24 && [insertion_worst $errors] > $clock_insertion_tolerance / 2} {incr step} {
+            set best {}
+            set best_cost [insertion_cost $errors]
+            dict for {clock targets} $clock_insertion_target {
+                foreach inst [clock_trunk $clock] {
+                    set name [string map {\\ {}} [$inst getName]]
+                    set master [[$inst getMaster] getName]
+                    foreach cell $clock_trim_cells {
+                        if {$cell eq $master} continue
+                        replace_cell $name $cell
+                        set cost [insertion_cost [insertion_errors]]
+                        if {$cost < $best_cost - 0.01} { set best [list $name $cell]; set best_cost $cost }
+                    }
+                    replace_cell $name $master
+                }
+            }
+            if {![llength $best]} break
+            lassign $best name cell
+            replace_cell $name $cell
+            set errors [insertion_errors]
+            puts [format "eco: trunk cell %s now %s, insertion off by %.1f ps at worst" $name $cell [insertion_worst $errors]]
+        }
+    }
 
     if {[lsearch -regexp $misses {^(slew|capacitance|fanout) }] >= 0} { repair_design }
 
@@ -150,6 +278,15 @@ if {$rounds} {
     write_spef $build_dir/eco/eco.spef
     read_spef  $build_dir/eco/eco.spef
     foreach miss [eco_misses] { puts "eco: still missed $miss" }
+    dict for {clock targets} $clock_insertion_target {
+        dict for {scene target} $targets {
+            set mean [mean_clock_arrival $clock $scene]
+            puts [format "eco: %s at %s, mean register arrival now %.1f ps against %.1f ps" $clock $scene $mean $target]
+            if {abs($mean - $target) > $clock_insertion_tolerance} {
+                puts [format "eco: still missed insertion %s %s %+.1f ps" $clock $scene [expr {$mean - $target}]]
+            }
+        }
+    }
 }
 set cells_added [expr {[eco_cell_count] - $cells_before}]
 if {$rounds} { puts "eco: $cells_added cells added, $rerouted nets routed again" }

@@ -219,27 +219,33 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 
-# Scan ports are fixed one to a band of the west and east edges, the bands in
-# which their chains are stitched after the first placement.
-set die_x1 [expr {$core_x1 + $core_margin}]
-set m6_pitch 0.064
-set m6_offset 0.016
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set y [expr {$core_y0 + ($chain + 0.5) * $core_height / $scan_chain_count}]
-    set y [expr {$m6_offset + round(($y - $m6_offset) / $m6_pitch) * $m6_pitch}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal -location [list $die_x1 $y] -force_to_die_boundary
-}
+# The grade draws the pins of release 1.1 from its final layout, so that it
+# drops into the same slot.
+if {$pin_placement ne ""} {
+    source $flow_root/$pin_placement
+} else {
+    # Scan ports are fixed one to a band of the west and east edges, the bands in
+    # which their chains are stitched after the first placement.
+    set die_x1 [expr {$core_x1 + $core_margin}]
+    set m6_pitch 0.064
+    set m6_offset 0.016
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set y [expr {$core_y0 + ($chain + 0.5) * $core_height / $scan_chain_count}]
+        set y [expr {$m6_offset + round(($y - $m6_offset) / $m6_pitch) * $m6_pitch}]
+        place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal -location [list $die_x1 $y] -force_to_die_boundary
+    }
 
-set middle [expr {($core_y0 + $core_y1) / 2}]
-set pixel_low  [expr {$middle - $pixel_span / 2}]
-set pixel_high [expr {$middle + $pixel_span / 2}]
-set west_names [lsearch -all -inline -not -glob [port_names $west_pins] scan_in*]
-set east_names [lsearch -all -inline -not -glob [port_names $east_pins] scan_out*]
-set_io_pin_constraint -pin_names [port_names $pixel_pins] -region left:$pixel_low-$pixel_high
-set_io_pin_constraint -pin_names $west_names -region left:*
-set_io_pin_constraint -pin_names $east_names -region right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 4
+    set middle [expr {($core_y0 + $core_y1) / 2}]
+    set pixel_low  [expr {$middle - $pixel_span / 2}]
+    set pixel_high [expr {$middle + $pixel_span / 2}]
+    set west_names [lsearch -all -inline -not -glob [port_names $west_pins] scan_in*]
+    set east_names [lsearch -all -inline -not -glob [port_names $east_pins] scan_out*]
+    set_io_pin_constraint -pin_names [port_names $pixel_pins] -region left:$pixel_low-$pixel_high
+    set_io_pin_constraint -pin_names $west_names -region left:*
+    set_io_pin_constraint -pin_names $east_names -region right:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 4
+}
 
 # ------------------------------------------------------------------------------
 # Grid and scan flops

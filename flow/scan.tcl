@@ -198,8 +198,8 @@ proc scan_write_chains {path} {
                 set last_flop $inst
                 if {[[$driver getMTerm] getName] eq "QN"} { incr inverting }
                 set net [scan_net_of $inst SI]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                if {[string match INV* $master]} { incr inverting }
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                if {[regexp {^(INV|CKINV)} $master]} { incr inverting }
                 set net [scan_net_of $inst A]
             } else {
                 error "scan: chain $chain passes [$inst getName] ($master)"

@@ -7,6 +7,16 @@ proc setting_from_env {name default} {
     return $default
 }
 
+# The 1.5 GHz grade (FLOW_GRADE 1g5) runs the same stages as the 1.4 GHz
+# block (1g4). Where a setting of the grade differs, by_grade gives both
+# values beside each other, the 1.4 GHz one first.
+set flow_grade [setting_from_env FLOW_GRADE 1g4]
+if {$flow_grade ni {1g4 1g5}} { error "settings: unknown grade '$flow_grade'" }
+proc by_grade {value_1g4 value_1g5} {
+    if {$::flow_grade eq "1g5"} { return $value_1g5 }
+    return $value_1g4
+}
+
 # ------------------------------------------------------------------------------
 # Design and paths
 # ------------------------------------------------------------------------------
@@ -114,6 +124,7 @@ set west_pins  {clk rst_n scan_en scan_in*}
 set pixel_pins {pix_*}
 set east_pins  {rpt_* s_axi_* axi_clk axi_rst_n irq scan_out*}
 set pixel_span 60.0
+set pin_placement [by_grade {} flow/pins_release_1_1.tcl]
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -122,13 +133,18 @@ set pixel_span 60.0
 # Straps as {layer width pitch offset}. M5 to M7 share tracks with signals,
 # M8 and M9 carry the mesh that the bumps feed. M7 and M8 straps stand at the
 # largest width that the rules allow there (0.64 um and 2.0 um).
-set grid_straps {
-    {M5 0.120  5.40  0.300}
-    {M6 0.288  5.40  0.513}
-    {M7 0.640 10.80  1.000}
-    {M8 2.000  7.20  2.000}
-    {M9 2.000  7.20  2.000}
-}
+# The grade draws about 4% more power, which took the drop past 2% over the
+# window channel, 25 um west of the first VSS bumps. Its M8 straps stand at the
+# tightest pitch that keeps the 1 um spacing of wide M8 (2 um straps, 1.04 um
+# apart), and its M7 straps at half the pitch. M9 carries the supply pins and
+# stays.
+set grid_straps [list \
+    {M5 0.120  5.40  0.300} \
+    {M6 0.288  5.40  0.513} \
+    [by_grade {M7 0.640 10.80 1.000} {M7 0.640 5.40 1.000}] \
+    [by_grade {M8 2.000 7.20 2.000} {M8 2.000 6.08 2.000}] \
+    {M9 2.000  7.20  2.000} \
+]
 set grid_cut_pitch {M6-M7 {0.078 0.078} M8-M9 {0.114 0.114}}
 set grid_upper_rc  {M8 8.4e-3 M9 8.9e-3}
 
@@ -166,12 +182,43 @@ set clock_buffers      {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
 set clock_max_skew     30
+# The grade's tree, built with default spacing, spent less on cells and more on
+# long wires than 1.1's: 10 ps later at SS and 26 ps at FF. Buffers at most
+# 100 um apart and wider wires on the upper half of the tree bring both corners
+# near 1.1's insertion.
+set clock_tree_options [by_grade {-apply_ndr none} {-apply_ndr half -distance_between_buffers 100}]
+# The tree builder takes no latency target, and its latency moved by 20 ps
+# and more with small changes of the netlist or settings. The ECO stage can pad
+# a tree that comes early, never speed up one that comes late. On the grade's
+# placement, SLVT gates of the next size gave a tree 22 ps under the one with
+# the LVT gates at SS, which leaves that room.
+set clock_gate_cell    [by_grade {} ICGx3_ASAP7_75t_SL]
 
 set sram_clock_lead    60
 set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
 set sram_gate_cell     ICGx5_ASAP7_75t_SL
 set clock_balance_buffer    BUFx4_ASAP7_75t_SL
 set clock_balance_tolerance 10
+
+# Mean register arrival that each tree is trimmed to after routing, in ps at
+# the slow and fast scenes. The grade drops into the chip's tree as balanced to
+# the insertion of release 1.1, so it takes those figures. The trim adds,
+# takes out and resizes the cells ahead of each tree's first branch, which
+# move every register alike.
+set clock_insertion_target [by_grade {} {
+    clk     {func_slow 322.2 func_fast 203.1}
+    axi_clk {func_slow 341.7 func_fast 217.3}
+}]
+set clock_insertion_tolerance 2.0
+# What routing took off the mean arrival estimated on placement, at SS, over
+# five layouts with the grade's tree settings (within 3 ps for clk and 6 ps
+# for axi_clk)
+set clock_routing_gain {clk 22.5 axi_clk 10.2}
+set clock_trim_cells {
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
 
 # The last hold repair runs on the router's own extraction, before fill and
 # before sign-off extracts the wires again with its own cell views. Sign-off's
@@ -196,3 +243,6 @@ foreach flavour {L SL} {
         lappend filler_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# A file of trial settings, sourced last, for runs outside make
+if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} { source $::env(FLOW_TRIAL_SETTINGS) }

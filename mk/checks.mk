@@ -16,6 +16,7 @@ MACRO_MODELS    := tb/macros/iqd_sram_trace_pkg.sv tb/macros/fakeram_256x64.sv t
 
 .PHONY: check-xcheck-rtl check-xcheck-netlist check-scan check-clocks check-vt
 .PHONY: check-selftest check-selftest-xcheck check-selftest-scan check-selftest-clocks check-selftest-vt
+.PHONY: check-selftest-clock-reference
 
 # A named input that is absent fails the check.
 require = @for input in $(1); do test -f "$$input" || { echo "$(2): FAIL, missing input $$input"; exit 1; }; done
@@ -119,21 +120,29 @@ CLOCK_SPEF      ?= $(CHECKS_FLOW)/final/lieksa_iqd.spef
 CLOCK_SDC_FUNC  ?= constraints/lieksa_iqd_func.sdc
 CLOCK_SDC_SHIFT ?= constraints/lieksa_iqd_shift.sdc
 
-# $(call clock_report,MODE,CORNER,SDC,REPORT,LOG)
+# The functional mean register arrivals are held to those of the clock reports
+# in CLOCK_REFERENCE_DIR, within CLOCK_TOLERANCE ps. Left empty, nothing is
+# compared.
+CLOCK_REFERENCE_DIR ?=
+CLOCK_TOLERANCE     ?= 10
+
+# $(call clock_report,MODE,CORNER,SDC,REPORT,LOG[,REFERENCE])
 clock_report = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=$(3) CLOCK_DEF=$(CLOCK_DEF) \
-               CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(4) \
+               CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(4) CLOCK_REFERENCE=$(6) CLOCK_TOLERANCE=$(CLOCK_TOLERANCE) \
                $(OPENROAD) -no_init -threads 4 -exit scripts/clock_report.tcl > $(5) 2>&1
 
 check-clocks:
 	$(call require,$(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC_FUNC) $(CLOCK_SDC_SHIFT),clock_report)
+	$(call require,$(if $(CLOCK_REFERENCE_DIR),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REFERENCE_DIR)/clock_func_$(corner).txt)),clock_report)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
 	for mode in $(CLOCK_MODES); do \
 	    for corner in $(CLOCK_CORNERS); do \
 	        sdc=$$([ $$mode = func ] && echo $(CLOCK_SDC_FUNC) || echo $(CLOCK_SDC_SHIFT)); \
+	        reference=$$([ $$mode = func ] && [ -n "$(CLOCK_REFERENCE_DIR)" ] && echo $(CLOCK_REFERENCE_DIR)/clock_func_$$corner.txt || true); \
 	        report=$(CHECKS_DIR)/clock_$${mode}_$$corner.txt; \
 	        rm -f $$report; \
-	        status=0; $(call clock_report,$$mode,$$corner,$$sdc,$$report,$${report%.txt}.log) || status=$$?; \
+	        status=0; $(call clock_report,$$mode,$$corner,$$sdc,$$report,$${report%.txt}.log,$$reference) || status=$$?; \
 	        if [ -f $$report ]; then awk '/^SRAM clock pins$$/ {skip = 1} /^(Problems|clock_report:)/ {skip = 0} !skip' $$report; fi; \
 	        if [ $$status -ne 0 ] || ! grep -q '^clock_report: PASS' $$report 2>/dev/null; then \
 	            echo "clock_report: $$mode $$corner failed (status $$status), see $${report%.txt}.log"; \
@@ -163,6 +172,27 @@ check-selftest-clocks:
 	    fi; \
 	done
 	@echo "selftest: clock report failed on the missing clock and on the slew limit"
+
+# The layout's own functional SS report, with the mean arrival of clk put 5 ps
+# past the tolerance, must fail the comparison. A missing reference must too.
+check-selftest-clock-reference:
+	$(call require,$(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC_FUNC) $(CHECKS_DIR)/clock_func_SS.txt,clock_report)
+	@mkdir -p $(CHECKS_DIR)/selftest/clocks
+	awk -v tolerance=$(CLOCK_TOLERANCE) '/^clock +sinks / {table = 1; print; next} /^$$/ {table = 0} \
+	    table && $$1 == "clk" {$$4 = sprintf("%.1f", $$4 + tolerance + 5)} {print}' \
+	    $(CHECKS_DIR)/clock_func_SS.txt > $(CHECKS_DIR)/selftest/clocks/reference_late.txt
+	@for case in reference_late:'FAIL, the mean register arrival of clk,' \
+	            reference_missing:'CLOCK_REFERENCE $(CHECKS_DIR)/selftest/clocks/reference_missing.txt cannot be read'; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    report=$(CHECKS_DIR)/selftest/clocks/$$name.report; \
+	    rm -f $$report; \
+	    status=0; $(call clock_report,func,SS,$(CLOCK_SDC_FUNC),$$report,$${report%.report}.log,$(CHECKS_DIR)/selftest/clocks/$$name.txt) || status=$$?; \
+	    grep -hF "$$expected" $${report%.report}.log | head -n 1 || true; \
+	    if [ $$status -eq 0 ] || ! grep -qF "$$expected" $${report%.report}.log; then \
+	        echo "selftest: clock report did not fail on $$name, see $${report%.report}.log"; exit 1; \
+	    fi; \
+	done
+	@echo "selftest: clock report failed on a reference past the tolerance and on a missing reference"
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -206,8 +236,16 @@ VIEWS_FILES     := lieksa_iqd.lef lieksa_iqd_slow.lib lieksa_iqd_fast.lib lieksa
 VIEWS_CLOCK_REPORTS ?= $(CHECKS_DIR)
 VIEWS_CLOCK_FILES   := clock_func_SS.txt clock_func_FF.txt
 
-# $(call check_views,VIEW_FOLDER,INTERFACE,CLOCK_REPORT_FOLDER,WORK_FOLDER) leaves its log in the work folder.
+# Views that replace another release's are held to its LEF pin for pin, and to
+# the clock periods of the constraints that they were written from. Either
+# left empty is not checked.
+VIEWS_REFERENCE_LEF ?=
+VIEWS_SOURCE_SDC    ?=
+
+# $(call check_views,VIEW_FOLDER,INTERFACE,CLOCK_REPORT_FOLDER,WORK_FOLDER[,REFERENCE_LEF,SOURCE_SDC])
+# leaves its log in the work folder.
 check_views = mkdir -p $(4) && VIEWS_DIR=$(1) VIEWS_INTERFACE=$(2) VIEWS_CLOCK_REPORTS=$(3) VIEWS_WORK=$(4) \
+              VIEWS_REFERENCE_LEF=$(5) VIEWS_SOURCE_SDC=$(6) \
               timeout 600 $(OPENROAD) -no_init -threads 1 -exit scripts/check_views.tcl > $(4)/check_views.log 2>&1
 
 # The banner of the timer is left out of the printed log.
@@ -217,8 +255,8 @@ show_views = awk '/^Outline/ {show = 1} show || /^check_views:/' $(1)
 
 check-views:
 	$(call require,$(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_INTERFACE) \
-	    $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)),check_views)
-	@status=0; $(call check_views,$(VIEWS_DIR),$(VIEWS_INTERFACE),$(VIEWS_CLOCK_REPORTS),$(CHECKS_DIR)/views) || status=$$?; \
+	    $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)) $(VIEWS_REFERENCE_LEF) $(VIEWS_SOURCE_SDC),check_views)
+	@status=0; $(call check_views,$(VIEWS_DIR),$(VIEWS_INTERFACE),$(VIEWS_CLOCK_REPORTS),$(CHECKS_DIR)/views,$(VIEWS_REFERENCE_LEF),$(VIEWS_SOURCE_SDC)) || status=$$?; \
 	    $(call show_views,$(CHECKS_DIR)/views/check_views.log); \
 	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(CHECKS_DIR)/views/check_views.log)" != "check_views: PASS" ]; then \
 	        echo "check_views: failed (status $$status), see $(CHECKS_DIR)/views/check_views.log"; exit 1; \
@@ -228,11 +266,18 @@ check-views:
 # check must give. The unbroken copy must not give it.
 VIEWS_SELFTEST := $(CHECKS_DIR)/selftest/views
 VIEWS_CASES    := pin_moved pin_missing clock_attribute setup_raised hold_raised related_clock output_late \
-                  output_early missing_file bad_table bad_clock_report stale_clock_report
+                  output_early missing_file bad_table bad_clock_report stale_clock_report \
+                  pin_shifted strap_moved reference_missing period_changed
+
+# Every case is held to a reference LEF and to source constraints. Where none
+# are given, the views' own LEF and the functional SDC of the clock report
+# stand in.
+VIEWS_CASE_LEF = $(or $(VIEWS_REFERENCE_LEF),$(VIEWS_DIR)/lieksa_iqd.lef)
+VIEWS_CASE_SDC = $(or $(VIEWS_SOURCE_SDC),$(CLOCK_SDC_FUNC))
 
 check-selftest-views:
 	$(call require,$(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_INTERFACE) \
-	    $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)),check_views)
+	    $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)) $(VIEWS_CASE_LEF) $(VIEWS_CASE_SDC),check_views)
 	rm -rf $(VIEWS_SELFTEST)
 	@for case in base $(VIEWS_CASES); do \
 	    mkdir -p $(VIEWS_SELFTEST)/$$case/views; \
@@ -287,19 +332,38 @@ check-selftest-views:
 	sed -i 's/^``irq``\( *\)out\( *\)1 /``irq``\1out\2one /' $(VIEWS_SELFTEST)/bad_table/interface.rst
 	echo 'cannot parse the port table line' > $(VIEWS_SELFTEST)/bad_table/expected
 
+	cd $(VIEWS_SELFTEST)/pin_shifted && awk \
+	    '/^  PIN pix_valid$$/ {pin = 1} /^  END pix_valid$$/ {pin = 0} \
+	     pin && $$1 == "RECT" {$$3 += 0.288; $$5 += 0.288; $$0 = "        " $$0} {print}' \
+	    views/lieksa_iqd.lef > shifted.lef && mv shifted.lef views/lieksa_iqd.lef
+	echo 'pin pix_valid differs from the reference LEF' > $(VIEWS_SELFTEST)/pin_shifted/expected
+
+	cd $(VIEWS_SELFTEST)/strap_moved && awk \
+	    '/^  PIN VDD$$/ {pin = 1} /^  END VDD$$/ {pin = 0} \
+	     pin && $$1 == "RECT" && !moved {$$2 -= 0.5; $$4 -= 0.5; $$0 = "        " $$0; moved = 1} {print}' \
+	    views/lieksa_iqd.lef > moved.lef && mv moved.lef views/lieksa_iqd.lef
+	echo 'supply pin VDD differs from the reference LEF' > $(VIEWS_SELFTEST)/strap_moved/expected
+
+	echo '$(VIEWS_SELFTEST)/reference_missing/reference.lef' > $(VIEWS_SELFTEST)/reference_missing/reference
+	echo 'missing file $(VIEWS_SELFTEST)/reference_missing/reference.lef' > $(VIEWS_SELFTEST)/reference_missing/expected
+
+	sed -i 's/^\(create_clock -name clk -period \)[0-9.]*/\1700.0000/' $(VIEWS_SELFTEST)/period_changed/views/lieksa_iqd_func.sdc
+	echo 'gives clk a period of 700.0000 ps' > $(VIEWS_SELFTEST)/period_changed/expected
+
 	@for case in base $(VIEWS_CASES); do cp $(addprefix $(VIEWS_CLOCK_REPORTS)/,$(VIEWS_CLOCK_FILES)) $(VIEWS_SELFTEST)/$$case/; done
 	sed -i '/^clock  *sinks/{n;/^clk /d}' $(VIEWS_SELFTEST)/bad_clock_report/clock_func_SS.txt
 	echo 'no mean arrival of clk in' > $(VIEWS_SELFTEST)/bad_clock_report/expected
 	touch -d '2000-01-01' $(VIEWS_SELFTEST)/stale_clock_report/clock_func_FF.txt
 	echo 'stale_clock_report/clock_func_FF.txt is older than' > $(VIEWS_SELFTEST)/stale_clock_report/expected
 
-	@$(call check_views,$(VIEWS_SELFTEST)/base/views,$(VIEWS_SELFTEST)/base/interface.rst,$(VIEWS_SELFTEST)/base,$(VIEWS_SELFTEST)/base) || true
+	@$(call check_views,$(VIEWS_SELFTEST)/base/views,$(VIEWS_SELFTEST)/base/interface.rst,$(VIEWS_SELFTEST)/base,$(VIEWS_SELFTEST)/base,$(VIEWS_CASE_LEF),$(VIEWS_CASE_SDC)) || true
 	@grep -q '^check_views: ' $(VIEWS_SELFTEST)/base/check_views.log || \
 	    { echo "selftest: check_views gave no verdict on the unbroken views, see $(VIEWS_SELFTEST)/base/check_views.log"; exit 1; }
 	@failed=0; \
 	for case in $(VIEWS_CASES); do \
 	    folder=$(VIEWS_SELFTEST)/$$case; expected=$$(cat $$folder/expected); \
-	    status=0; $(call check_views,$$folder/views,$$folder/interface.rst,$$folder,$$folder) || status=$$?; \
+	    reference=$$(cat $$folder/reference 2>/dev/null || echo $(VIEWS_CASE_LEF)); \
+	    status=0; $(call check_views,$$folder/views,$$folder/interface.rst,$$folder,$$folder,$$reference,$(VIEWS_CASE_SDC)) || status=$$?; \
 	    if [ $$status -eq 0 ] || ! grep -qF "$$expected" $$folder/check_views.log; then \
 	        echo "selftest: check_views did not fail on $$case (status $$status), see $$folder/check_views.log"; failed=1; \
 	    elif grep -qF "$$expected" $(VIEWS_SELFTEST)/base/check_views.log; then \

@@ -62,12 +62,13 @@ def read_pending(path):
 
 
 def excused(name, key, pending):
-    """A row excuses the item when its key names the item, its check, its
-    check with any item, the configuration with any check, or anything."""
+    """A row excuses the item when its key names the item, its check or its
+    check with any item. A row for a whole configuration covers nothing, as in
+    sign-off."""
     if key is None:
         return False
     check = key.split(":")[0]
-    return bool(pending & {f"{name}:{key}", f"{name}:{check}", f"{name}:{check}:*", f"{name}:*", "*"})
+    return bool(pending & {f"{name}:{key}", f"{name}:{check}", f"{name}:{check}:*"})
 
 
 def main():

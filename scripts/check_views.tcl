@@ -27,8 +27,13 @@ set sdc_file $view_dir/${design}_func.sdc
 set buffer_cell BUFx4_ASAP7_75t_L
 set output_load 10.0
 
+# A grade's views are held to the constraints they were written from and to
+# the LEF of the release they replace.
+set source_sdc [setting_from_env VIEWS_SOURCE_SDC ""]
+set reference_lef [setting_from_env VIEWS_REFERENCE_LEF ""]
+
 foreach file [concat $::env(VIEWS_INTERFACE) $sdc_file $block_lef [dict values $block_libs] \
-                     $tech_lef [lindex $cell_lefs 0]] {
+                     $tech_lef [lindex $cell_lefs 0] $source_sdc $reference_lef] {
     if {![file readable $file]} { stop "missing file $file" }
 }
 
@@ -122,6 +127,24 @@ foreach clock $clock_ports {
     dict set periods $clock $period
 }
 
+if {$source_sdc ne ""} {
+    set file [open $source_sdc]
+    set source_text [read $file]
+    close $file
+    if {![regexp -line {^\s*set_units\s+.*-time\s+ps\y} $source_text]} { stop "$source_sdc sets no time unit of ps" }
+    set period_words {}
+    foreach clock $clock_ports {
+        if {![regexp -line "^\\s*create_clock\\s+-name\\s+$clock\\s+-period\\s+(\[0-9.\]+)\\s" $source_text -> expected]} {
+            stop "no create_clock of $clock in $source_sdc"
+        }
+        set period [dict get $periods $clock]
+        if {$period != $expected} {
+            problem "$sdc_file gives $clock a period of $period ps, $source_sdc gives $expected ps"
+        }
+        lappend period_words [format "%s %.1f ps" $clock $period]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Mean register clock arrival
 # ------------------------------------------------------------------------------
@@ -169,6 +192,7 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
 puts [format "Outline %.3f x %.3f um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+if {$source_sdc ne ""} { puts "Clock periods of the views' SDC: [join $period_words {, }] (source $source_sdc)" }
 
 # Each box of a pin is placed on the edge that it touches.
 proc box_edge {box} {
@@ -220,6 +244,194 @@ dict for {bit port} $bits {
 foreach bit [dict keys $lef_bits] {
     if {![dict exists $bits $bit]} { problem "LEF pin $bit is not a port of the design" }
 }
+
+# ------------------------------------------------------------------------------
+# Drop-in pins
+# ------------------------------------------------------------------------------
+
+# Both abstracts are read as text, since the database holds one macro of a
+# name. Numbers are compared rounded to 0.1 nm.
+proc lef_token {tokens at {offset 0}} {
+    incr at $offset
+    if {$at >= [llength $tokens]} { error "the file ends inside the macro" }
+    return [lindex $tokens $at]
+}
+
+proc lef_statement {tokens at_name} {
+    upvar 1 $at_name at
+    set words {}
+    while {[set token [lef_token $tokens $at]] ne ";"} {
+        incr at
+        if {[string is double -strict $token]} {
+            set token [format %.4f $token]
+            regsub {\.?0+$} $token {} token
+        }
+        lappend words $token
+    }
+    incr at
+    return [join $words]
+}
+
+# Gives the database units, the macro's own statements, and for each pin its
+# statements and its ports, each port a sorted list of {layer shape}.
+proc lef_pins {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    regsub -all -line {#.*$} $text {} text
+    set tokens [regexp -all -inline {\S+} $text]
+
+    set units [lsearch -exact $tokens DATABASE]
+    if {$units < 0 || [lindex $tokens [expr {$units + 1}]] ne "MICRONS"} { error "no DATABASE MICRONS statement" }
+    set at -1
+    foreach index [lsearch -all -exact $tokens MACRO] {
+        if {[lindex $tokens [expr {$index + 1}]] eq $::design} { set at [expr {$index + 2}] }
+    }
+    if {$at < 0} { error "no macro $::design" }
+
+    set statements {}
+    set pins [dict create]
+    while {1} {
+        set token [lef_token $tokens $at]
+        if {$token eq "END"} {
+            set name [lef_token $tokens $at 1]
+            if {$name ne $::design} { error "END $name inside the macro" }
+            break
+        }
+        if {$token eq "OBS"} {
+            incr at
+            while {[lef_token $tokens $at] ne "END"} { lef_statement $tokens at }
+            incr at
+            continue
+        }
+        if {$token ne "PIN"} {
+            lappend statements [lef_statement $tokens at]
+            continue
+        }
+        set name [lef_token $tokens $at 1]
+        incr at 2
+        set attributes {}
+        set ports {}
+        while {[set token [lef_token $tokens $at]] ne "END"} {
+            if {$token ne "PORT"} {
+                lappend attributes [lef_statement $tokens at]
+                continue
+            }
+            incr at
+            set layer ""
+            set shapes {}
+            while {[lef_token $tokens $at] ne "END"} {
+                set statement [lef_statement $tokens at]
+                if {[lindex $statement 0] eq "LAYER"} {
+                    set layer [lrange $statement 1 end]
+                } else {
+                    lappend shapes "$layer $statement"
+                }
+            }
+            incr at
+            lappend ports [lsort $shapes]
+        }
+        if {[set last [lef_token $tokens $at 1]] ne $name} { error "pin $name ends with END $last" }
+        incr at 2
+        dict set pins $name [list [lsort $attributes] [lsort $ports]]
+    }
+    return [list [lef_token $tokens $units 2] $statements $pins]
+}
+
+# Names the entries of one list that the other lacks, three at most.
+proc lacking {entries others} {
+    set missing {}
+    foreach entry $entries {
+        if {$entry ni $others} { lappend missing $entry }
+    }
+    set shown [join [lrange $missing 0 2] {, }]
+    if {[llength $missing] > 3} { append shown " and [expr {[llength $missing] - 3}] more" }
+    return $shown
+}
+
+# Notes a difference of two sorted lists and tells whether there was one.
+proc compare_lef {label here there} {
+    if {$here eq $there} { return 0 }
+    set extra [lacking $here $there]
+    set missing [lacking $there $here]
+    if {$extra eq "" && $missing eq ""} {
+        problem "$label differs from the reference LEF in repeated entries"
+    } else {
+        problem "$label differs from the reference LEF: [expr {$extra eq {} ? {nothing} : $extra}] here,\
+                 [expr {$missing eq {} ? {nothing} : $missing}] in the reference"
+    }
+    return 1
+}
+
+proc pin_kind {pin} {
+    if {[lsearch -regexp [lindex $pin 0] {^USE (POWER|GROUND)$}] >= 0} { return supply }
+    return signal
+}
+
+# kind -> {count_here count_there differing}, in the caller's kinds
+proc count_kind {kind index} {
+    upvar 1 kinds kinds
+    set counts [dict get $kinds $kind]
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+    dict set kinds $kind $counts
+}
+
+proc compare_abstracts {block_lef reference_lef} {
+    set abstracts {}
+    foreach path [list $block_lef $reference_lef] {
+        if {[catch {lef_pins $path} abstract]} { stop "cannot read the pins of $path, $abstract" }
+        lappend abstracts $abstract
+    }
+    lassign $abstracts here there
+    lassign $here here_units here_statements here_pins
+    lassign $there there_units there_statements there_pins
+    if {$here_units != $there_units} {
+        stop "the LEF has $here_units database units a micron, the reference LEF $there_units"
+    }
+
+    set kinds [dict create macro [list [llength $here_statements] [llength $there_statements] 0]]
+    foreach kind {signal supply} { dict set kinds $kind {0 0 0} }
+    if {[compare_lef "macro $::design" [lsort $here_statements] [lsort $there_statements]]} { count_kind macro 2 }
+
+    dict for {name pin} $here_pins { count_kind [pin_kind $pin] 0 }
+    dict for {name pin} $there_pins { count_kind [pin_kind $pin] 1 }
+    dict for {name pin} $there_pins {
+        lassign $pin reference_attributes reference_ports
+        set kind [pin_kind $pin]
+        set label [expr {$kind eq "supply" ? "supply pin $name" : "pin $name"}]
+        if {![dict exists $here_pins $name]} {
+            problem "$label of the reference LEF is missing from the LEF"
+            count_kind $kind 2
+            continue
+        }
+        lassign [dict get $here_pins $name] attributes ports
+        set differs [compare_lef $label $attributes $reference_attributes]
+        if {[compare_lef $label [lsort [concat {*}$ports]] [lsort [concat {*}$reference_ports]]]} {
+            set differs 1
+        } elseif {$ports ne $reference_ports} {
+            problem "$label groups its shapes into ports otherwise than the reference LEF"
+            set differs 1
+        }
+        if {$differs} { count_kind $kind 2 }
+    }
+    dict for {name pin} $here_pins {
+        if {![dict exists $there_pins $name]} {
+            problem "pin $name of the LEF is not in the reference LEF"
+            count_kind [pin_kind $pin] 2
+        }
+    }
+
+    puts ""
+    puts "Drop-in against the reference LEF $reference_lef"
+    puts [format "  %-14s %6s %10s %8s  %s" Compared LEF Reference Differ Result]
+    foreach {kind label} {macro "macro statements" signal "signal pins" supply "supply pins"} {
+        lassign [dict get $kinds $kind] count reference_count differing
+        puts [format "  %-16s %4d %10d %8d  %s" $label $count $reference_count $differing \
+                  [expr {$differing ? "FAIL" : "pass"}]]
+    }
+}
+
+if {$reference_lef ne ""} { compare_abstracts $block_lef $reference_lef }
 
 # ------------------------------------------------------------------------------
 # Timing views

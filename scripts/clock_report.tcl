@@ -28,6 +28,50 @@ foreach name {CLOCK_SDC CLOCK_DEF CLOCK_SPEF} {
 }
 
 # ------------------------------------------------------------------------------
+# Reference insertion
+# ------------------------------------------------------------------------------
+
+# A layout that must stand in for another is held to the mean register arrival
+# of its clock report, of the same mode and corner, within the tolerance.
+set reference [setting_from_env CLOCK_REFERENCE ""]
+set tolerance [setting_from_env CLOCK_TOLERANCE 10]
+set reference_means [dict create]
+if {$reference ne ""} {
+    if {![string is double -strict $tolerance] || $tolerance < 0} {
+        puts "clock_report: FAIL, CLOCK_TOLERANCE '$tolerance' is no time in ps"
+        exit 1
+    }
+    if {![file readable $reference]} {
+        puts "clock_report: FAIL, CLOCK_REFERENCE $reference cannot be read"
+        exit 1
+    }
+    set file [open $reference]
+    set reference_lines [split [read $file] \n]
+    close $file
+    if {[lindex $reference_lines 0] ne "Clock report, mode $mode, corner $corner"} {
+        puts "clock_report: FAIL, $reference is no clock report of mode $mode at corner $corner"
+        exit 1
+    }
+    if {[lsearch -regexp $reference_lines {^arrival: .* in ps$}] < 0} {
+        puts "clock_report: FAIL, $reference gives no arrivals in ps"
+        exit 1
+    }
+    set header [lsearch -regexp $reference_lines {^clock +sinks +min +mean +max +skew$}]
+    if {$header < 0} {
+        puts "clock_report: FAIL, $reference holds no table of register arrivals"
+        exit 1
+    }
+    foreach line [lrange $reference_lines [expr {$header + 1}] end] {
+        if {[string trim $line] eq ""} break
+        if {![regexp {^(\S+) +[0-9]+ +[-0-9.]+ +([-0-9.]+) +[-0-9.]+ +[-0-9.]+$} $line -> clock mean]} {
+            puts "clock_report: FAIL, cannot parse the arrival line '$line' of $reference"
+            exit 1
+        }
+        dict set reference_means $clock $mean
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Libraries and layout
 # ------------------------------------------------------------------------------
 
@@ -321,6 +365,34 @@ if {[dict size $clock_slew_limits]} {
     lappend lines {*}$slew_lines
 } else {
     lappend lines "Clock-tree slew: the SDC sets no clock-path slew limit"
+}
+
+if {$reference ne ""} {
+    lappend lines ""
+    lappend lines [format "Mean register arrival against %s, tolerance %.1f %s" $reference $tolerance $unit]
+    lappend lines [format "%-8s %10s %10s %10s  %s" clock mean reference difference result]
+    if {$unit ne "ps"} { fail "FAIL, the arrivals are in $unit, those of $reference in ps" }
+    foreach clock $clock_names {
+        if {![dict exists $reference_means $clock]} {
+            fail "FAIL, no mean arrival of $clock in $reference"
+            continue
+        }
+        set reference_mean [dict get $reference_means $clock]
+        if {$register_mean($clock) eq ""} {
+            lappend lines [format "%-8s %10s %10.1f %10s  %s" $clock - $reference_mean - FAIL]
+            continue
+        }
+        # The reference gives its mean to 0.1 ps, so the mean is rounded alike.
+        set mean [format %.1f $register_mean($clock)]
+        set difference [format %+.1f [expr {$mean - $reference_mean}]]
+        set result pass
+        if {abs($difference) > $tolerance} {
+            set result FAIL
+            fail [format "FAIL, the mean register arrival of %s, %.1f %s, is %s %s off the reference's %.1f %s, more than %.1f %s" \
+                      $clock $mean $unit $difference $unit $reference_mean $unit $tolerance $unit]
+        }
+        lappend lines [format "%-8s %10.1f %10.1f %10s  %s" $clock $mean $reference_mean $difference $result]
+    }
 }
 
 lappend lines ""
