@@ -165,17 +165,18 @@ if {[llength $misses]} {
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
 
-    # A tree late by more than half a trunk buffer loses trunk buffers ahead of
-    # its root, and one early by as much gains buffers at its port. Trunk cells
-    # then take, one change at a time, the sizes that bring the means nearest
-    # their targets at both scenes.
+    # A tree late by more than half a trunk buffer loses the delay buffers
+    # ahead of its root, and one early by as much gains buffers at its port.
+    # Trunk cells then take, one change at a time, the sizes that bring the
+    # means nearest their targets at both scenes.
     if {[llength $insertion_misses]} {
         dict for {clock targets} $clock_insertion_target {
             for {set step 0} {$step < 8} {incr step} {
                 set late [dict get [insertion_errors] $clock func_slow]
                 set trunk [clock_trunk $clock]
-                if {$late > 0 && [llength $trunk] > 1} {
-                    set pad [lindex $trunk 0]
+                set pads [lsearch -all -inline -regexp [lmap inst $trunk { $inst getName }] {_(delay|trim)\d+$}]
+                if {$late > 0 && [llength $pads]} {
+                    set pad [$block findInst [lindex $pads 0]]
                     set delay [expr {[pin_clock_arrival [inst_pin $pad Y] $clock func_slow] -
                                      [pin_clock_arrival [inst_pin $pad A] $clock func_slow]}]
                     if {$late < $delay / 2} break
