@@ -145,3 +145,58 @@ result.
      - Release 1.0: none in the design, and the monitor finds the frame from the per-camera ``FRAME`` numbers and ``STATUS.LOSS``. Release 1.1 (functional ECO 1): a dropped summary leaves the loss flag set, so the next queued summary, of any camera, carries ``LOSS`` = 1.
      - ``test=backpressure``: ``rpt_ready`` low through three frames of 16 regions, then with one word taken during the third frame. Release 1.1 adds ``test=loss_next``: one dropped summary, then the next two summaries checked for ``LOSS`` = 1 and 0, once after the stall and once with a word taken in it
      - 1.0: passes, and the summary after the dropped one reads without the flag. 1.1: ``test=loss_next`` fails on the 1.0 RTL (``expected loss 1``) and passes on the patched RTL, as do all other runs (record of ECO 1)
+
+3 Review of the 1.5 GHz grade
+=============================
+
+The plan of the 1.5 GHz grade of release 1.1 was read against the
+requirements before the grade was built, and six faults were found in it.
+Each was fixed in the plan, and each has the test or layout run below. The
+grade's runs are numbered on from the runs of release 1.1.
+
+.. list-table:: Findings of the grade's review
+   :header-rows: 1
+   :widths: 5 27 7 25 16 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - G1
+     - The ten worst setup paths of 1.1 have 9.4 to 15.7 ps at SS, about 38 ps short of 666 ps on the same netlist. The plan let such a path take another stage, which breaks the latency of 1.1, and the worst paths are one-cycle accumulate loops that no stage can split.
+     - serious
+     - Every latency of 1.1 stands. The grade is closed by the implementation first, and only same-latency RTL changes, each a patch for the grade with its report and review row, are allowed.
+     - the locked bench on the grade, the goal on ``bench_tile_update_cycles``, and the worst paths by class before and after (record of the grade)
+     - no RTL change was needed: synthesis at the period met +7.3 ps at SS in the first layout (run 20) and +8.0 ps in run 23, with 13.2% SLVT; the 12 bench runs pass unchanged, tile update 8 cycles
+   * - G2
+     - ``rpt_ready`` (+29.9 ps in 1.1) reaches the 33 entry gate enables of the report queue, and ``scan_in[15]`` (+36.0 ps) the register block's staging, so both are short at 666 ps.
+     - serious
+     - The port budgets stay in picoseconds. SLVT and placement first, then ``rpt_ready`` out of the gate enables, and any exception on ``scan_in`` in the functional mode with its reason.
+     - sign-off's port groups at SS and FF, and the project's view check, on the grade
+     - met without an exception or RTL change: ``rpt_ready`` +10.0 ps and ``scan_in`` +33.5 ps at SS, +26.5 and +25.1 ps hold at FF (run 23); the view check passes
+   * - G3
+     - The plan tightened the M8 and M9 pitch for the drop, but the M9 straps are the supply pins on which the chip's bumps land, and it took each SRAM at a fixed 1.5 mW while its Liberty power rises with the clock.
+     - serious
+     - M9 stays exactly as in 1.1, and the grid is strengthened below it. The SRAMs keep their Liberty power at the grade's clock plus 1.5 mW each while accessed.
+     - sign-off's ``ir`` on the grade, and the view check's comparison of the supply pins, seen to fail on a moved M9 strap
+     - 1.96% on VSS and 1.39% on VDD (run 23, 2.31% and 2.08% in run 20) with M8 straps at 6.08 um and M7 at 5.4 um; M9 and the supply pins equal 1.1's, and the self-test fails on a moved strap (``supply pin VDD differs from the reference LEF``)
+   * - G4
+     - Only a maximum die area was locked, so a die of 330 x 207.5 um would pass.
+     - serious
+     - The grade's locked limits bound the die area from both sides, and its configuration's ``[frozen]`` table keeps ports, pins, pin order and outline from the final DEF of 1.1.
+     - sign-off's ``frozen`` and ``goals`` on the grade
+     - ``frozen`` passes on runs 22 and 23 (the first layout, run 20, had 198 of 250 pins moved, since the pins were placed again); the die is 319.626 x 214.650 um
+   * - G5
+     - The copy that ECO 1's patch makes describes ``clk`` at 0.714 ns, so the bench, its activity and the drop would run at 1.4 GHz.
+     - serious
+     - The grade has its own design description, with ``clk`` at 0.666 ns and ``axi_clk`` at 1.332 ns.
+     - sign-off's ``bench`` and ``power`` on the grade, at the constraints' period
+     - the bench runs at 0.666 ns (workload window 5,687 to 60,246 ns) and ``power`` reads 129.8 mW at that period (run 23)
+   * - G6
+     - Port budgets count from the mean register arrival, the chip balances its tree to the published insertion (322.2 and 341.7 ps at SS in 1.1), and runs on the same RTL moved it by 25 to 36 ps, which ``[frozen]`` does not see.
+     - serious
+     - Both trees are built to 1.1's insertion at SS and FF, and the grade's figures are published beside 1.1's.
+     - the project's clock report on the grade at SS and FF, against 1.1's figures
+     - 321.3 and 343.6 ps at SS, 202.5 and 218.4 ps at FF against 322.2, 341.7, 203.1 and 217.3 ps (run 23, check at 5 ps); sign-off's extraction reads ``axi_clk`` 5.5 ps later than 1.1 at SS

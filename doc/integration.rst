@@ -403,6 +403,43 @@ The LEF's obstructions differ where the 20 nets run. A chip that integrated
 1.0 must take the new GDS, LEF, Liberty, netlist and SPEF together. The
 Liberty files were compared by the view check's table only, not arc by arc.
 
+7.5 The 1.5 GHz grade
+---------------------
+
+The grade is the same block at a 666 ps core clock, built from the 1.1
+sources, and drops into the slot of 1.1. ``make grade-views`` writes its
+views into ``build/grade/views``, with the same files as in Section 7.1. Its
+function, latencies, ports, pin shapes, pin order, outline, supply pins (the
+M9 straps), port budgets in picoseconds, uncertainties, clock-port skew
+allowance, modes and scan chains are those of 1.1. Only the clocks and the
+grid below M9 differ.
+
+=========== ============ ============ ================ ================
+Clock       Period (ps)  Fall (ps)    Insertion at SS  Insertion at FF
+=========== ============ ============ ================ ================
+``clk``     666          333          321.3 ps         202.5 ps
+``axi_clk`` 1332         666          343.6 ps         218.4 ps
+=========== ============ ============ ================ ================
+
+Both trees are built to the insertion of 1.1 (Section 2), so a chip
+balanced to 1.1 takes the grade without a change to its tree. The figures
+above are the project's clock report on the grade's final layout (layout
+run 23), within 2 ps of 1.1's. Sign-off's own extraction reads ``axi_clk``
+5.5 ps later than 1.1 at SS and 4.4 ps at FF, and ``clk`` within 1.1 ps.
+
+The grade's M8 straps stand at a 6.08 um pitch and its M7 straps at 5.4 um
+(1.1: 7.2 and 10.8 um), which adds M8 crossings under each bump pad. The
+M9 straps, and so the supply pins and the bump plan, are 1.1's. The static
+drop is 1.96% on VSS and 1.39% on VDD at 129.8 mW (TT), with each accessed
+SRAM taken at 1.5 mW above its Liberty power at the grade's clock.
+
+The view check of the grade holds its LEF to 1.1's pin for pin, signal and
+supply pins, and its port groups to the budgets counted from the grade's
+periods. Against the table of Section 7.3 the limits move by about 48 ps on
+``clk`` and by 96 ps on ``axi_clk`` inputs and outputs. A chip that
+integrated 1.1 takes the grade's GDS, LEF, Liberty, netlist, SPEF and
+constraints together, and times the block at the grade's clocks.
+
 8 Kit set-up
 ============
 

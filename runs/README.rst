@@ -55,6 +55,11 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 17   release, clean checkout       final       30.7       0.0         8.8         0         0      12,143
 18   ECO 1 on the run 17 layout    eco1        30.7       0.0         8.8         0         0      12,143
 19   release 1.1, clean checkout   eco1        30.7       0.0         8.8         0         0      12,143
+20   1.1 at 666 ps, 67,036 cells   route       29.0       0.0         6.5         0         0      12,380
+21   run 20, M8 at 5.4 um          route       25.3       0.0         8.0         0         77     12,515
+22   1.1's pins, M8 6.08, M7 5.4   route       34.4       0.0         6.7         0         0      12,381
+23   SLVT gates, insertion trim    route       29.3       0.0         7.3         0         0      12,429
+23                                 final       29.2       0.0         6.8         0         0      12,429
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -78,6 +83,13 @@ release 1.1 on the final database of run 17: 5 cells added, 2 removed and
 mode and corner within 0.1 ps of run 17's. Run 19 is the release run of 1.1:
 ``make signoff`` with the release bars on a clean checkout rebuilt both
 layouts as in runs 17 and 18 and gave SIGNOFF PASS for both configurations.
+Runs 20 to 23 are the 1.5 GHz grade of release 1.1, built from the 1.1
+sources at a 666 ps core clock in its own folder (record
+``grade_1g5.rst``). Run 20 met timing at sign-off but not the drop, the
+pins or the clock insertion of 1.1; run 21 broke the M8 spacing rule; run
+22 took 1.1's pins and a denser grid, and its tree came late; run 23 passed
+every project check of the grade. Run 24 is the whole sign-off run of run
+23's layout with ``--record``.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -112,4 +124,5 @@ Record                          Subject
 ``release_1_0.rst``             release run of 1.0 (run 17)
 ``eco1.rst``                    functional ECO 1, the loss flag (run 18)
 ``release_1_1.rst``             release run of 1.1 (run 19)
+``grade_1g5.rst``               the 1.5 GHz grade of 1.1 (runs 20 to 24)
 ==============================  ====================================================

@@ -16,6 +16,23 @@ lieksa_iqd,setup_slack_ns,0.009403
 lieksa_iqd,synth_cells,66322
 lieksa_iqd,timed_endpoints,59508
 lieksa_iqd,wire_length_um,652351
+lieksa_iqd_1g5,bench_cycles,98982
+lieksa_iqd_1g5,bench_groups_per_kcycle,1000
+lieksa_iqd_1g5,bench_tile_update_cycles,8
+lieksa_iqd_1g5,bench_window_end_ns,60246
+lieksa_iqd_1g5,bench_window_start_ns,5687
+lieksa_iqd_1g5,cell_area_um2,12118.9
+lieksa_iqd_1g5,core_area_um2,66318.3
+lieksa_iqd_1g5,die_area_um2,68607.7
+lieksa_iqd_1g5,excepted_endpoints,0
+lieksa_iqd_1g5,exceptions,2
+lieksa_iqd_1g5,hold_slack_ns,0.00702
+lieksa_iqd_1g5,period_ns,0.666
+lieksa_iqd_1g5,power_mw,129.806
+lieksa_iqd_1g5,setup_slack_ns,0.008003
+lieksa_iqd_1g5,synth_cells,66993
+lieksa_iqd_1g5,timed_endpoints,59508
+lieksa_iqd_1g5,wire_length_um,653840
 lieksa_iqd_eco1,bench_cycles,98982
 lieksa_iqd_eco1,bench_groups_per_kcycle,1000
 lieksa_iqd_eco1,bench_tile_update_cycles,8
