@@ -60,6 +60,8 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 22   1.1's pins, M8 6.08, M7 5.4   route       34.4       0.0         6.7         0         0      12,381
 23   SLVT gates, insertion trim    route       29.3       0.0         7.3         0         0      12,429
 23                                 final       29.2       0.0         6.8         0         0      12,429
+24   run 23, whole sign-off        final       29.2       0.0         6.8         0         0      12,429
+25   release 1.2, clean checkout   final       29.2       0.0         6.8         0         0      12,429
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -89,7 +91,10 @@ sources at a 666 ps core clock in its own folder (record
 pins or the clock insertion of 1.1; run 21 broke the M8 spacing rule; run
 22 took 1.1's pins and a denser grid, and its tree came late; run 23 passed
 every project check of the grade. Run 24 is the whole sign-off run of run
-23's layout with ``--record``.
+23's layout with ``--record``, which gave SIGNOFF PASS. Run 25 is the
+release run of 1.2: ``make signoff`` with the release bars on a clean
+checkout rebuilt the layouts of runs 17, 18 and 23 byte for byte and gave
+SIGNOFF PASS for the three configurations.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -125,4 +130,5 @@ Record                          Subject
 ``eco1.rst``                    functional ECO 1, the loss flag (run 18)
 ``release_1_1.rst``             release run of 1.1 (run 19)
 ``grade_1g5.rst``               the 1.5 GHz grade of 1.1 (runs 20 to 24)
+``release_1_2.rst``             release run of 1.2 (run 25)
 ==============================  ====================================================

@@ -211,6 +211,10 @@ report outputs                          +104.0    +104.9   -0.9
 everything else                           +8.0    +22.8    -14.8
 ======================================  ========  =======  =======
 
+At FF the worst hold of every class is +7.0 ps or more (AXI4-Lite inputs,
+1.1 +8.9 ps), the crossings +33.9 ps from ``clk`` to ``axi_clk`` and +27.7
+ps back (1.1 +43.9 and +22.2 ps), and SRAM writes +22.6 ps (1.1 +29.4 ps).
+
 The port classes lose what the shorter periods take from a fixed budget
 (48 ps for ``clk``, 96 ps for AXI4-Lite inputs), less what the layout won
 back. The worst path of the grade is a classifier decay register
@@ -242,7 +246,11 @@ and SRAM writes keep +17.5 ps.
 8 Sign-off of run 24
 ====================
 
-The check lines of the whole sign-off run, in the order they ended::
+The release run of 1.2 (run 25, ``release_1_2.rst``) rebuilt run 23's
+layout byte for byte, and its sign-off run of the grade gave ``SIGNOFF PASS
+lieksa_iqd_1g5: 30 passed``, with the record check finding every figure of
+run 24 (19 of 19 items). The check lines of run 24, in the order they
+ended::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 0 s

@@ -32,7 +32,7 @@ carries `LOSS` = 1 (record [runs/eco1.rst](runs/eco1.rst)).
 ![Placement of the 1.5 GHz grade](runs/layout_1g5.png)
 
 The picture shows the placed cells of the grade's final layout (layout run
-23, signed off as run 24) by unit (blue pixel datapath, green tile
+23, signed off in runs 24 and 25) by unit (blue pixel datapath, green tile
 accumulators, orange classifier, magenta clustering, purple report queue,
 yellow shadow sets, red register block, grey cells without a unit name) and
 the SRAM columns in grey. The layout of 1.1 is in
@@ -42,17 +42,19 @@ the SRAM columns in grey. The layout of 1.1 is in
 ## Targets and results
 
 Both grades are signed off by the sign-off command with the release bars.
-The figures of the 1.4 GHz grade come from the release run of 1.1, `make
-signoff SIGNOFF_ARGS=--release` on a clean checkout of commit `d2d3340`
-(layout run 19 in [runs/README.rst](runs/README.rst), record
-[runs/release_1_1.rst](runs/release_1_1.rst)), for the configuration
-`signoff/lieksa_iqd_eco1.toml`. The release run of 1.2 rebuilt both
-1.4 GHz layouts byte for byte and signed them off again. The figures of the
-1.5 GHz grade come from its whole sign-off run, `make grade-signoff-run
-SIGNOFF_ARGS=--record` on the layout of run 23 (layout run 24, record
-[runs/grade_1g5.rst](runs/grade_1g5.rst)), for the configuration
-`signoff/lieksa_iqd_1g5.toml`. Paths through the SRAMs rest on
-typical-only views, so their timing, power and drop figures are estimates.
+The figures below come from the release run of 1.2, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit `1d06cfc` (layout run
+25 in [runs/README.rst](runs/README.rst), record
+[runs/release_1_2.rst](runs/release_1_2.rst)). That run rebuilt the layouts
+of 1.0, 1.1 and the 1.5 GHz grade byte for byte, so the figures of the
+1.4 GHz grade equal those of the release run of 1.1 (layout run 19, record
+[runs/release_1_1.rst](runs/release_1_1.rst), configuration
+`signoff/lieksa_iqd_eco1.toml`), and those of the 1.5 GHz grade equal its
+whole sign-off run (layout run 24, record
+[runs/grade_1g5.rst](runs/grade_1g5.rst), configuration
+`signoff/lieksa_iqd_1g5.toml`). Later commits change documents and run
+records only. Paths through the SRAMs rest on typical-only views, so their
+timing, power and drop figures are estimates.
 
 ### 1.4 GHz grade (release 1.1)
 
@@ -107,19 +109,16 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-The 1.4 GHz grade (releases 1.0 and 1.1) is **signed off** by the release
-run of 1.1 (Targets and results). The 1.5 GHz grade is **signed off** by its
-whole sign-off run (run 24): `SIGNOFF PASS lieksa_iqd_1g5: 29 passed`, with
-antenna, rebuilt views, levels, faults and the record comparison not
-applicable (the run wrote the recorded figures). Every project check of the
-grade's final layout passed (floorplan, withdrawn shape, SLVT share, scan
-shift, clock report with 1.1's insertion, view check with 1.1's pins,
-four-state netlist run, self-tests). The release run of 1.2, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout, has not been run on this
-commit. CI (`.ci/run` on a clean clone with an empty home folder) passed
-with 11 passed, 0 failed in 17 minutes, on commit `77375bd`; later commits
-change the ECO stage's choice of removable trunk buffers (no cell of any
-layout changes) and documents.
+Release 1.2 is **signed off**, both grades: the release run passed every
+project check of the three final layouts and the three sign-off runs
+(32 passed, 0 failed). The sign-off command with its release bars ended
+in `SIGNOFF PASS lieksa_iqd_1g5: 30 passed` for the 1.5 GHz grade (its record
+check found the figures of run 24), `SIGNOFF
+PASS lieksa_iqd_eco1: 31 passed` for 1.1 and `SIGNOFF PASS lieksa_iqd: 29
+passed` for 1.0. The grade's project checks include the comparison of its
+LEF pins and supply pins with 1.1's and of its clock insertion with 1.1's.
+CI (`.ci/run` on a clean clone with an empty home folder) passed with 11
+passed, 0 failed in 16 minutes on commit `1d06cfc`, the release commit.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
@@ -141,7 +140,7 @@ eco1-final eco1-views` in `build/eco1`, and signed off with `make
 eco1-signoff-run`. The 1.5 GHz grade is built by `make grade-final
 grade-views` in `build/grade` and signed off with `make grade-signoff-run`
 (`signoff/lieksa_iqd_1g5.toml`). Commits `1724266` and `d2d3340` are the
-release commits of 1.0 and 1.1.
+release commits of 1.0 and 1.1, and commit `1d06cfc` that of 1.2.
 
 ## Known weaknesses
 
