@@ -60,7 +60,7 @@ define equivalence_proof
 endef
 
 # The last routed netlist of 1.0, after the ECO stage, against the RTL
-.PHONY: equivalence eco1-equivalence grade-equivalence
+.PHONY: equivalence eco1-equivalence grade-equivalence compact-equivalence
 equivalence: $(FLOW)/eco.odb
 	$(call equivalence_proof,$(FLOW)/eco.odb,$(FLOW)/equivalence,$(RTL_FILES),$(FLOW)/synth)
 
@@ -72,6 +72,11 @@ eco1-equivalence: $(ECO1)/final.odb
 # the 1.1 sources that it implements
 grade-equivalence: $(GRADE)/eco.odb $(GRADE)/design.json
 	$(call equivalence_proof,$(GRADE)/eco.odb,$(GRADE)/equivalence,$(GRADE_RTL),$(GRADE)/synth)
+
+# The last routed netlist of the compact derivative, after its ECO stage,
+# against the 1.1 sources that it implements
+compact-equivalence: $(COMPACT)/eco.odb $(ECO1)/design.json
+	$(call equivalence_proof,$(COMPACT)/eco.odb,$(COMPACT)/equivalence,$(ECO1_RTL),$(ECO1)/synth)
 
 # ------------------------------------------------------------------------------
 # Simulation
