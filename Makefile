@@ -16,6 +16,7 @@ STAMPS      := $(FLOW)/stamps
 REPORTS     := $(FLOW)/reports
 ECO1        := $(BUILD)/eco1
 GRADE       := $(BUILD)/grade
+COMPACT     := $(BUILD)/compact
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
 PYTHON      ?= python3
@@ -222,27 +223,31 @@ ci-route: check-route
 
 ci-checks: check-floorplan check-withdrawn check-selftest check-xcheck-rtl
 
-# CI adds the function checks of ECO 1 and of the 1.5 GHz grade, the ECO stage
-# of 1.1 with its proof, and the grade's flow through its ECO stage beside the
-# 1.0 flow, with its route check, early sign-off and proof. It leaves out the
-# GDS, the views and the whole sign-off runs. Steps joined by + run side by
-# side, the function checks at 5 threads each.
+# CI adds the function checks of ECO 1, of the 1.5 GHz grade and of the compact
+# derivative, the ECO stage of 1.1 with its proof, and the flows of the grade
+# and of the derivative through their ECO stages beside the 1.0 flow, each with
+# its route check, early sign-off and proof, and the derivative's floorplan
+# and scan check. It leaves out the GDS, the views and the whole sign-off runs.
+# Steps joined by + run side by side, the function checks at 4 threads each.
 ci:
-	$(MAKE) --no-print-directory kit grade-design
-	SIGNOFF_THREADS=5 $(PYTHON) scripts/run_steps.py ci-function+eco1-function+grade-function \
-	    ci-flow+grade-eco ci-route grade-check-route early+grade-early equivalence grade-equivalence \
+	$(MAKE) --no-print-directory kit grade-design eco1-tree
+	SIGNOFF_THREADS=4 $(PYTHON) scripts/run_steps.py ci-function+eco1-function+grade-function+compact-function \
+	    ci-flow+grade-eco+compact-eco ci-route grade-check-route compact-check-route compact-check-floorplan \
+	    early+grade-early+compact-early equivalence+grade-equivalence+compact-equivalence \
 	    ci-checks eco1 eco1-check-route eco1-equivalence
 
-# The whole sign-off run of 1.0 and of ECO 1, after the project's own checks
-# of each final layout. Every step runs, and the count of failed steps ends the
+# The whole sign-off runs of 1.0, ECO 1, the grade and the derivative, after
+# the project's own checks of each final layout. Every step runs, and the count of failed steps ends the
 # target.
 signoff: clean
 	$(MAKE) final views
 	$(MAKE) eco1-final eco1-views
 	$(MAKE) grade-final grade-views
+	$(MAKE) compact-final compact-views
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW)/final/$(TOP).def --out $(BUILD)/layout.png
 	$(PYTHON) scripts/layout_picture.py --def $(ECO1)/final/$(TOP).def --out $(ECO1)/layout.png
 	$(PYTHON) scripts/layout_picture.py --def $(GRADE)/final/$(TOP).def --out $(GRADE)/layout.png
+	$(PYTHON) scripts/layout_picture.py --def $(COMPACT)/final/$(TOP).def --out $(COMPACT)/layout.png
 	$(PYTHON) scripts/run_steps.py check-floorplan check-withdrawn check-route check-vt check-scan \
 	    check-clocks check-views check-xcheck-netlist check-selftest check-selftest-layout \
 	    check-selftest-views signoff-run \
@@ -250,14 +255,16 @@ signoff: clean
 	    eco1-check-clocks eco1-check-views eco1-check-xcheck-netlist eco1-signoff-run \
 	    grade-check-floorplan grade-check-withdrawn grade-check-route grade-check-vt grade-check-scan \
 	    grade-check-clocks grade-check-views grade-check-xcheck-netlist grade-check-selftest-views \
-	    grade-check-selftest-clock-reference grade-signoff-run
+	    grade-check-selftest-clock-reference grade-signoff-run \
+	    compact-check-floorplan compact-check-withdrawn compact-check-route compact-check-vt compact-check-scan \
+	    compact-check-clocks compact-check-views compact-check-xcheck-netlist compact-signoff-run
 
 .PHONY: signoff-run
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(FLOW) $(ECO1) $(GRADE) $(BUILD)/kit
+	rm -rf $(FLOW) $(ECO1) $(GRADE) $(COMPACT) $(BUILD)/kit
 
 # ------------------------------------------------------------------------------
 # Testbench and simulation
@@ -268,3 +275,4 @@ include mk/checks.mk
 include mk/eco1.mk
 include mk/grade.mk
 include mk/grade_checks.mk
+include mk/compact.mk

@@ -17,6 +17,17 @@ proc by_grade {value_1g4 value_1g5} {
     return $value_1g4
 }
 
+# The compact derivative (FLOW_DIE compact) is release 1.1 at 1.4 GHz in a
+# smaller die. by_die gives the setting of the full die first, then the
+# derivative's.
+set flow_die [setting_from_env FLOW_DIE full]
+if {$flow_die ni {full compact}} { error "settings: unknown die '$flow_die'" }
+if {$flow_die eq "compact" && $flow_grade ne "1g4"} { error "settings: the compact die is a 1.4 GHz layout" }
+proc by_die {value_full value_compact} {
+    if {$::flow_die eq "compact"} { return $value_compact }
+    return $value_full
+}
+
 # ------------------------------------------------------------------------------
 # Design and paths
 # ------------------------------------------------------------------------------
@@ -62,7 +73,8 @@ set dont_use_cells {
 set site_name            asap7sc7p5t
 set row_height           0.270
 set site_width           0.054
-set target_utilization   0.66
+# The derivative's outline is fixed, and its utilization follows from it.
+set target_utilization   [by_die 0.66 0.732]
 set aspect_width         3.0
 set aspect_height        2.0
 set core_margin          2.16
@@ -70,7 +82,7 @@ set core_margin          2.16
 # Outline of the core, {width height} in um, frozen at RTL freeze from the
 # derivation that the floorplan prints for the frozen RTL. Empty, the
 # floorplan derives it from the synthesized area.
-set frozen_core_size     {315.306 210.330}
+set frozen_core_size     [by_die {315.306 210.330} {298.836 199.260}]
 
 set macro_halo           2.0
 # Stacked macros stand apart, so that the wires to a macro's lowest pins keep
@@ -87,7 +99,7 @@ set short_row_segment    14.0
 # Columns from west to east. A macro column names its group, the indices of
 # the group that it holds (bottom to top) and the side its pins face. A channel
 # gives its width in um, or * for the filter region, which takes what is left.
-set floorplan_columns {
+set floorplan_columns_full {
     {LS-W    macro   line_store  {0 1 2 3}       east}
     {window  channel 16.0}
     {LS-E    macro   line_store  {4 5 6 7}       west}
@@ -108,6 +120,32 @@ set floorplan_columns {
     {east    channel 7.0}
 }
 
+# The derivative is 16.5 um narrower. The filter region keeps its width. The
+# window channel held its cells at 15% in 1.1, and gives the most. C0 to C3
+# and the east channel give the rest, and keep rows for the first level of
+# each group's bank select.
+set floorplan_columns_compact {
+    {LS-W    macro   line_store  {0 1 2 3}       east}
+    {window  channel 9.072}
+    {LS-E    macro   line_store  {4 5 6 7}       west}
+    {filter  channel *}
+    {ACC     macro   tile_accum  {0 1 2}         east}
+    {C0      channel 9.72}
+    {T1      macro   thumb       {0 1 2 3}       west}
+    {T2      macro   thumb       {4 5 6 7}       east}
+    {C1      channel 5.94}
+    {T3      macro   thumb       {8 9 10 11}     west}
+    {T4      macro   thumb       {12 13 14 15}   east}
+    {C2      channel 5.94}
+    {H1      macro   history     {0 1 2 3}       west}
+    {H2      macro   history     {4 5 6 7}       east}
+    {C3      channel 5.94}
+    {H3      macro   history     {8 9 10 11}     west}
+    {H4      macro   history     {12 13 14 15}   east}
+    {east    channel 3.672}
+}
+set floorplan_columns [by_die $floorplan_columns_full $floorplan_columns_compact]
+
 # Macro groups: master cell and the instance name pattern with the index.
 # Any hierarchy above the named unit is allowed.
 set macro_groups {
@@ -124,7 +162,7 @@ set west_pins  {clk rst_n scan_en scan_in*}
 set pixel_pins {pix_*}
 set east_pins  {rpt_* s_axi_* axi_clk axi_rst_n irq scan_out*}
 set pixel_span 60.0
-set pin_placement [by_grade {} flow/pins_release_1_1.tcl]
+set pin_placement [by_die [by_grade {} flow/pins_release_1_1.tcl] flow/pins_compact.tcl]
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -138,11 +176,13 @@ set pin_placement [by_grade {} flow/pins_release_1_1.tcl]
 # tightest pitch that keeps the 1 um spacing of wide M8 (2 um straps, 1.04 um
 # apart), and its M7 straps at half the pitch. M9 carries the supply pins and
 # stays.
+# The derivative draws 2.03 uW/um2 against the grade's 1.89, on its own M8 and
+# M9 straps, so it starts from the grade's M7 and M8.
 set grid_straps [list \
     {M5 0.120  5.40  0.300} \
     {M6 0.288  5.40  0.513} \
-    [by_grade {M7 0.640 10.80 1.000} {M7 0.640 5.40 1.000}] \
-    [by_grade {M8 2.000 7.20 2.000} {M8 2.000 6.08 2.000}] \
+    [by_die [by_grade {M7 0.640 10.80 1.000} {M7 0.640 5.40 1.000}] {M7 0.640 5.40 1.000}] \
+    [by_die [by_grade {M8 2.000 7.20 2.000} {M8 2.000 6.08 2.000}] {M8 2.000 6.08 2.000}] \
     {M9 2.000  7.20  2.000} \
 ]
 set grid_cut_pitch {M6-M7 {0.078 0.078} M8-M9 {0.114 0.114}}
