@@ -59,7 +59,8 @@ set ::clock_tree_built 1
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
-# Each column of macros on a gate gets one buffer beside its clock pins.
+# Each column of macros on a gate gets one buffer beside its clock pins, or
+# one for every sram_macros_per_buffer macros of the column, bottom to top.
 set sram_gates {}
 dict for {net_name insts} $sram_clocks {
     set net [$block findNet $net_name]
@@ -71,7 +72,18 @@ dict for {net_name insts} $sram_clocks {
         lassign [$pin getAvgXY] found pin_x pin_y
         dict lappend columns $pin_x [list $name $pin_y]
     }
+    set chunks {}
     dict for {pin_x members} $columns {
+        if {$sram_macros_per_buffer == 0} {
+            lappend chunks $pin_x $members
+            continue
+        }
+        set members [lsort -integer -index 1 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $sram_macros_per_buffer} {
+            lappend chunks $pin_x [lrange $members $first [expr {$first + $sram_macros_per_buffer - 1}]]
+        }
+    }
+    foreach {pin_x members} $chunks {
         set pins [lmap member $members { get_pins "[lindex $member 0]/clk" }]
         set pin_ys [lmap member $members { lindex $member 1 }]
         set y [expr {[tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]) / $dbu}]

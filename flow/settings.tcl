@@ -176,14 +176,16 @@ set pin_placement [by_die [by_grade {} flow/pins_release_1_1.tcl] flow/pins_comp
 # tightest pitch that keeps the 1 um spacing of wide M8 (2 um straps, 1.04 um
 # apart), and its M7 straps at half the pitch. M9 carries the supply pins and
 # stays.
-# The derivative draws 2.03 uW/um2 against the grade's 1.89, on its own M8 and
-# M9 straps, so it starts from the grade's M7 and M8.
+# The derivative draws 2.03 uW/um2 against the grade's 1.89. It takes the
+# grade's M7 and M8, and its own M9 straps at the pitch of M8, which adds M9
+# crossings under each bump pad. Neither M8 nor M9 takes a strap wider than
+# 2 um.
 set grid_straps [list \
     {M5 0.120  5.40  0.300} \
     {M6 0.288  5.40  0.513} \
     [by_die [by_grade {M7 0.640 10.80 1.000} {M7 0.640 5.40 1.000}] {M7 0.640 5.40 1.000}] \
     [by_die [by_grade {M8 2.000 7.20 2.000} {M8 2.000 6.08 2.000}] {M8 2.000 6.08 2.000}] \
-    {M9 2.000  7.20  2.000} \
+    [by_die {M9 2.000 7.20 2.000} {M9 2.000 6.08 2.000}] \
 ]
 set grid_cut_pitch {M6-M7 {0.078 0.078} M8-M9 {0.114 0.114}}
 set grid_upper_rc  {M8 8.4e-3 M9 8.9e-3}
@@ -236,6 +238,10 @@ set clock_gate_cell    [by_grade {} ICGx3_ASAP7_75t_SL]
 
 set sram_clock_lead    60
 set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
+# In the derivative's 9 um window channel, the buffers of the two line-store
+# columns stood 3 um apart and drew 92 uW there, the worst VSS node of its
+# first layout. A buffer for every two macros spreads that along the column.
+set sram_macros_per_buffer [by_die 0 2]
 set sram_gate_cell     ICGx5_ASAP7_75t_SL
 set clock_balance_buffer    BUFx4_ASAP7_75t_SL
 set clock_balance_tolerance 10

@@ -18,7 +18,7 @@ COMPACT_REPORTS := $(COMPACT)/reports
 COMPACT_CFG     := signoff/$(TOP)_compact.toml
 COMPACT_NETLIST := $(ECO1)/synth/$(TOP).v
 # Its layout repeats exactly only at this count.
-COMPACT_THREADS ?= 8
+COMPACT_THREADS ?= 7
 
 COMPACT_ENV = FLOW_ROOT=$(ROOT) KIT_DIR=$(ROOT)/$(KIT) FLOW_DIR=$(ROOT)/$(COMPACT) \
               SYNTH_NETLIST=$(ROOT)/$(COMPACT_NETLIST) SDC_FUNC=$(ROOT)/$(SDC_FUNC) \
