@@ -200,3 +200,47 @@ grade's runs are numbered on from the runs of release 1.1.
      - Both trees are built to 1.1's insertion at SS and FF, and the grade's figures are published beside 1.1's.
      - the project's clock report on the grade at SS and FF, against 1.1's figures
      - 321.3 and 343.6 ps at SS, 202.5 and 218.4 ps at FF against 322.2, 341.7, 203.1 and 217.3 ps (run 23, check at 5 ps); sign-off's extraction reads ``axi_clk`` 5.5 ps later than 1.1 at SS
+
+4 Review of the compact derivative
+==================================
+
+The plan of the compact derivative of release 1.1 was read against the
+requirements and the figures of 1.1 before its first layout, and four
+faults were found in it. Each was fixed in the plan, and each has the test
+or layout run below. The derivative's runs are numbered on from the runs of
+release 1.2.
+
+.. list-table:: Findings of the derivative's review
+   :header-rows: 1
+   :widths: 5 27 7 25 16 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C1
+     - The plan gave 55% over all free area, but 1.1's free area lies mostly in the light east strips and channels. If the lost width and height fall on the filter region, its filter and noise cells stand near 86% before repair, and the 2 um halos (about 5,250 um2) were not counted, so the true average is 62%.
+     - serious
+     - The floorplan is budgeted by region from 1.1's placement before the first layout. The filter region keeps its width, the width comes from the light channels, and the filter region's placed density stays within about 70%.
+     - the region table of the first placement against 1.1's, the router's overflow and the worst paths by class (record of the derivative, ``make compact-regions``, ``make compact-paths``)
+     - the filter region keeps its 55.5 um and stands at 61.1% placed and 65.8% routed (1.1: 55.2% and 59.1%); the window channel gives 6.9 um (11.8% dense in 1.1), C0 to C3 and the east channel the rest; no global-routing edge over its real capacity, no router violation; the classifier's share in the filter region was not lowered (45%, 1.1 39%)
+   * - C2
+     - A core of 298.9 x 199.3 um with 2.16 um margins gives a die of 61,741.7 um2, over the 61,740 um2 cap, 199.3 um is not a whole number of rows, the start utilization was given as 73.5%, and the outline was to be fixed only once the floorplan was chosen.
+     - serious
+     - The outline is fixed before the first layout at 5,534 sites x 738 rows (die 303.156 x 203.580 um, 61,716.5 um2), at 73.2% by the floorplan's derivation. The derivative's floorplan check holds its own figures.
+     - sign-off's ``goals`` on the die area, and the project's floorplan check on the derivative
+     - die 61,716.5 um2; the floorplan check passes at 73.7% at the floorplan (taps included) against 73.2% and 1.500:1
+   * - C3
+     - The power density rises to 2.03 uW/um2 against the grade's 1.89, where the grade's grid held 1.96%, so the derivative lands near 2.1%, and straps on M5 to M7 would take tracks from the densest region.
+     - serious
+     - The derivative's own M8 and M9 straps are strengthened first, then M7 as in the grade. No straps are added on M5 or M6 over the filter region. The drop is read on the first routed layout with the workload's activity.
+     - sign-off's ``ir`` on the derivative
+     - first routed layout (run 26): 2.11% on VSS and 2.08% on VDD with the grade's grid; M9 at the pitch of M8 and one SRAM clock buffer for every two macros: 1.87% on VSS and 1.48% on VDD (run 28); M8 and M9 take no strap wider than 2 um
+   * - C4
+     - The accumulator macros are 46.8 um high against strips of about 14 um, so the named fallback of moving them into a strip cannot be built.
+     - minor
+     - The fallback is a redrawn column plan (column order, pin sides, channel widths, what each strip holds).
+     - the project's floorplan check on the derivative
+     - not needed: the first column plan routed; one redrawn channel plan (C1 to C3 without rows) was tried and lost 324 ps at placement (record of the derivative)

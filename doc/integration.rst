@@ -15,7 +15,9 @@ LIEKSA-IQD integration notes
 LIEKSA-IQD is one flat hard block on ASAP7 with one supply pair (VDD and VSS)
 and two clocks from one root. It is placed beside the ISP's luma output. Its
 outline was frozen at RTL freeze and is given below, with the origin at the
-lower left corner of the die.
+lower left corner of the die. Sections 1 to 6 describe the block of releases
+1.0 to 1.2. The compact derivative of release 1.3 differs in its outline,
+pin positions, supply pins and insertion, which Section 7.6 gives.
 
 ============== =====================================================
 Item           Value
@@ -439,6 +441,58 @@ periods. Against the table of Section 7.3 the limits move by about 48 ps on
 ``clk`` and by 96 ps on ``axi_clk`` inputs and outputs. A chip that
 integrated 1.1 takes the grade's GDS, LEF, Liberty, netlist, SPEF and
 constraints together, and times the block at the grade's clocks.
+
+7.6 The compact derivative
+--------------------------
+
+The compact derivative is release 1.1 in a smaller die, for a chip with
+less room for the block. Its function, latencies, clocks, constraints, port
+budgets, modes, scan chains and macros are those of 1.1. ``make
+compact-views`` writes its views into ``build/compact/views``, with the same
+files as in Section 7.1. Its outline is given below, with the origin at the
+lower left corner of the die.
+
+============== =====================================================
+Item           Value
+============== =====================================================
+die            303.156 x 203.580 um, from (0, 0)
+core           298.836 x 199.260 um, from (2.160, 2.160) to
+               (300.996, 201.420) um
+die area       61,716.5 um2 (1.1: 68,607.7 um2)
+============== =====================================================
+
+Its 250 signal pins are the ports of 1.1 on the same edges and in the same
+order along each edge, on M6 at the die boundary. They were moved from the
+final layout of 1.1 onto the smaller die by ``scripts/pin_placement.py``:
+each edge's pins keep their order and are spaced in proportion to the core
+height (0.9474), on the same M6 track grid and never closer than in 1.1
+(0.128 um). The pixel group lies at 124.0 to 130.3 um on the west edge,
+within the 60 um band centred on it (71.8 to 131.8 um). The scan ports keep
+their bands, now of the smaller core. The LEF gives every pin.
+
+The supply pins are the derivative's own M9 straps, 2 um wide at a 6.08 um
+pitch, VDD and VSS alternating, north to south across the core height. The
+grid below them is that of the 1.5 GHz grade (M7 at 5.4 um, M8 at 6.08 um,
+2 um wide). The chip's bump plan is that of Section 5.2: one VDD bump at
+(25 + 50 i, 25 + 50 j) um from the die's origin and one VSS bump half a
+pitch away in both directions, with 16 um pads. That puts 160 VDD and 104
+VSS feed points (crossings of M8 and M9 straps) under the pads. The
+static drop is 1.87% on VSS and 1.48% on VDD at 126.2 mW (TT).
+
+Both trees are built to one insertion at SS and FF, the derivative's own.
+The figures below are the project's clock report on the final layout
+(layout run 28), beside 1.1's.
+
+=========== ================ ================ ================ ================
+Clock       compact at SS    compact at FF    1.1 at SS        1.1 at FF
+=========== ================ ================ ================ ================
+``clk``     322.3 ps         211.8 ps         322.2 ps         203.1 ps
+``axi_clk`` 335.7 ps         213.2 ps         341.7 ps         217.3 ps
+=========== ================ ================ ================ ================
+
+A chip that integrated 1.1 takes the derivative's GDS, LEF, Liberty,
+netlist, SPEF and constraints together, places it in its own smaller slot
+with the bumps above, and balances its tree to the figures above.
 
 8 Kit set-up
 ============

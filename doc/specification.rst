@@ -624,6 +624,83 @@ Rows are cut 2 um from each macro, which leaves row segments shorter than
 them, because the stock tap step leaves them bare and every cell must lie
 within 30 um of a tap.
 
+11.3 Compact derivative
+-----------------------
+
+The compact derivative (release 1.3) is release 1.1 in a die 10% smaller.
+Its function, latencies, clocks, constraints, ports and macros are those of
+1.1, and its outline was fixed before its first layout. The core is a whole
+number of sites and rows at about 3:2, and its utilization follows from it.
+The table gives the derivation as the floorplan prints it for the 1.1
+sources synthesized at 714 ps.
+
+============================================ ==================
+Item                                         Value
+============================================ ==================
+standard cells, synthesized                  9,866.5 um2
+growth of the scan flops                     961.9 um2
+macros                                       32,757.9 um2
+core, 5,534 sites x 738 rows                 298.836 x 199.260 um (1.500:1)
+core area                                    59,546.1 um2
+utilization at the floorplan                 73.2%
+die, with a 2.16 um margin                   303.156 x 203.580 um
+die area                                     61,716.5 um2 (1.1: 68,607.7 um2)
+============================================ ==================
+
+The macro columns, their order and their pin sides are those of Section
+11.2. The die is 16.47 um narrower and 11.07 um lower than 1.1's. The
+macro stacks keep their height, so the lost height falls on the strips
+above and below them (14.19 um each, 19.73 um in 1.1), and the lost width on
+the channels. The filter region keeps its width. The window channel held
+its cells at 11.8% of its rows in 1.1 and gives the most, and C0 to C3 and
+the east channel give the rest. C1 to C3 keep rows for the first level of
+each group's bank select, since a trial floorplan without rows there (C1 to
+C3 at 4.0 um) lost 324 ps of setup at placement on the classifier's
+thumbnail-change paths.
+
+============= ============ ============
+Column        1.1 (um)     compact (um)
+============= ============ ============
+window        15.984       9.072
+filter        55.512       55.512
+C0            12.690       9.720
+C1, C2, C3    7.020 each   5.940 each
+east          7.020        3.672
+macro columns 203.040      203.040
+core width    315.306      298.836
+============= ============ ============
+
+The regions were budgeted from the cell area of each unit in 1.1's
+placement before the first layout. A region is a column cut into the south
+strip, the band of the macro stacks and the north strip, and its area is
+that of its rows, so the 2 um row halos around the macros are counted out.
+The table gives the rows of each region and the standard cells placed in
+it in 1.1's final layout and in the derivative's final layout (layout run
+29), as ``make compact-regions`` tables them.
+
+============================== ======== ========= ======== ========= =========
+Region                         1.1 rows 1.1 cells compact  compact   compact
+                               (um2)    (density) rows     cells     density
+============================== ======== ========= ======== ========= =========
+window channel                 2,636    11.8%     1,088    388       35.7%
+filter region, band and strips 11,073   59.1%     10,460   6,883     65.8%
+strips of the line store       1,192    0.0%      824      177       21.5%
+accumulator column             2,115    45.7%     1,754    937       53.4%
+C0                             2,004    61.9%     1,274    812       63.7%
+thumbnail and history strips   4,768    38.9%     3,296    2,138     64.9%
+C1 to C3                       2,265    50.8%     1,395    743       53.3%
+east channel                   1,114    6.7%      372      31        8.3%
+whole core                     27,161   44.7%     20,460   12,109    59.2%
+============================== ======== ========= ======== ========= =========
+
+The filter region stays within 70%, and the strips over the thumbnail and
+history columns, which 1.1 left light, take most of the loss. The placer
+keeps about 45% of the classifier's cells in the filter region and its
+south strip, near the accumulators that feed it (39% in 1.1). They were
+not moved further east, since the filter region's density did not call
+for it. With the macros, the routed standard cells stand at 75.3% of the core
+(taps and fill left out).
+
 12 Clock tree, power and scan
 =============================
 
@@ -639,7 +716,11 @@ clocked about 60 ps ahead of the mean register arrival at SS, because the
 macros need 50 ps of hold at every input and their read paths gain the same
 margin. In the closing layout run (run 16) the SRAM clock pins lead the mean
 register arrival by 61 to 123 ps at SS (92 ps on average) and by 26 to 71 ps
-at FF (49 ps on average), and hold into every macro is met at both corners. Register groups with a common enable are clock-gated.
+at FF (49 ps on average), and hold into every macro is met at both corners.
+In the compact derivative each SRAM clock buffer drives two macros of its
+column rather than four, because in its narrower window channel the two
+line-store buffers stood 3.8 um apart and drew the worst static drop of
+its first layout. Register groups with a common enable are clock-gated.
 Every gate's enable includes its domain's reset, and the registers that form
 an enable run on the ungated clock, because a synchronous reset reaches
 nothing behind a closed gate. The clock gates' test enable is ``scan_en``.
@@ -690,6 +771,16 @@ With straps of 1.6 um at a 10.8 um pitch on M8 and M9, VSS dropped 2.74%
 (run 11) beside the line store, where the nearest VSS pad is 20 um away. The straps
 above put 96 VDD and 104 VSS feed points under the pads. In the closing
 layout run (run 16) the worst drop is 1.78% on VSS and 1.33% on VDD.
+
+The compact derivative draws 126.2 mW on the same workload over a die 10%
+smaller, 2.05 W/mm2. It keeps M5 to M8 as in the 1.5 GHz grade (M7 at
+5.4 um, M8 at 6.08 um) and sets its own M9 straps at 6.08 um, the pitch of
+M8, which adds M9 crossings under each pad (160 VDD and 104 VSS feed
+points). M8 and M9 take no strap wider than 2 um, and no straps are added
+on M5 or M6 over the filter region, whose tracks its signals need. With the
+grade's grid the first layout dropped 2.11% on VSS and 2.08% on VDD. The
+final layout drops 1.87% on VSS and 1.48% on VDD, at a gated clock's root
+buffer in the filter region and at the tree's second level in C0.
 
 Each SRAM is taken at 1.5 mW while it is accessed. The Liberty view gives
 1.345 pJ for each rising and each falling clock edge at the macro's clock
