@@ -62,6 +62,11 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 23                                 final       29.2       0.0         6.8         0         0      12,429
 24   run 23, whole sign-off        final       29.2       0.0         6.8         0         0      12,429
 25   release 1.2, clean checkout   final       29.2       0.0         6.8         0         0      12,429
+26   compact die, first floorplan  route       39.7       0.0         6.8         0         0      12,431
+27   compact, trials of the grid   route       26.4       0.0         5.8         0         0      12,411
+28   M9 6.08, SRAM buffer per two  route       32.8       0.0         7.3         0         0      12,408
+28                                 final       39.6       0.0         6.8         0         0      12,408
+29   run 28, whole sign-off        final       39.6       0.0         6.8         0         0      12,109
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -95,6 +100,14 @@ every project check of the grade. Run 24 is the whole sign-off run of run
 release run of 1.2: ``make signoff`` with the release bars on a clean
 checkout rebuilt the layouts of runs 17, 18 and 23 byte for byte and gave
 SIGNOFF PASS for the three configurations.
+Runs 26 to 28 are the compact derivative of release 1.1, the 1.1 sources at
+1.4 GHz in a die of 303.156 x 203.580 um (record ``compact.rst``). Run 26
+routed clean on its first floorplan and met timing, but dropped 2.11% on
+VSS; run 27 is a set of trial layouts of the grid and the window channel
+(the figures of one), none signed off; run 28 adds the derivative's M9
+straps at 6.08 um and an SRAM clock buffer for every two macros. Run 29 is
+the whole sign-off run of run 28's layout with ``--record``, which gave
+SIGNOFF PASS (its area figure is sign-off's, without fill and taps).
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -131,4 +144,5 @@ Record                          Subject
 ``release_1_1.rst``             release run of 1.1 (run 19)
 ``grade_1g5.rst``               the 1.5 GHz grade of 1.1 (runs 20 to 24)
 ``release_1_2.rst``             release run of 1.2 (run 25)
+``compact.rst``                 the compact derivative of 1.1 (runs 26 to 29)
 ==============================  ====================================================

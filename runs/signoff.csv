@@ -33,6 +33,23 @@ lieksa_iqd_1g5,setup_slack_ns,0.008003
 lieksa_iqd_1g5,synth_cells,66993
 lieksa_iqd_1g5,timed_endpoints,59508
 lieksa_iqd_1g5,wire_length_um,653840
+lieksa_iqd_compact,bench_cycles,98982
+lieksa_iqd_compact,bench_groups_per_kcycle,1000
+lieksa_iqd_compact,bench_tile_update_cycles,8
+lieksa_iqd_compact,bench_window_end_ns,64588
+lieksa_iqd_compact,bench_window_start_ns,6097
+lieksa_iqd_compact,cell_area_um2,12108.9
+lieksa_iqd_compact,core_area_um2,59546.1
+lieksa_iqd_compact,die_area_um2,61716.5
+lieksa_iqd_compact,excepted_endpoints,0
+lieksa_iqd_compact,exceptions,2
+lieksa_iqd_compact,hold_slack_ns,0.007283
+lieksa_iqd_compact,period_ns,0.714
+lieksa_iqd_compact,power_mw,126.24
+lieksa_iqd_compact,setup_slack_ns,0.006514
+lieksa_iqd_compact,synth_cells,65879
+lieksa_iqd_compact,timed_endpoints,59508
+lieksa_iqd_compact,wire_length_um,672217
 lieksa_iqd_eco1,bench_cycles,98982
 lieksa_iqd_eco1,bench_groups_per_kcycle,1000
 lieksa_iqd_eco1,bench_tile_update_cycles,8

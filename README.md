@@ -1,4 +1,4 @@
-# LIEKSA-IQD release 1.2
+# LIEKSA-IQD release 1.3
 
 LIEKSA-IQD is the image-quality self-diagnosis block of an automotive camera
 processor. It watches the ISP's luma stream of eight cameras for lens
@@ -7,54 +7,61 @@ every frame, filters the classes over time per camera, and reports up to 16
 affected regions per frame to the safety monitor. It takes one group of four
 pixels per cycle and is implemented flat on ASAP7 with 43 SRAM macros, 40 of
 256x64 and 3 of 64x256. The withdrawn 256x128 shape is used nowhere. Release
-1.2 holds two grades of the same block, one at 1.4 GHz (release 1.1) and one
-at 1.5 GHz, which drop into the same slot.
+1.3 holds three implementations of the same block: release 1.1 at 1.4 GHz,
+its 1.5 GHz grade in the same slot (release 1.2), and its compact derivative
+at 1.4 GHz in a die 10% smaller.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds the 1.5 GHz grade of release 1.1 and leaves the 1.4 GHz
-grade as it is. The grade is a new implementation of the 1.1 sources: they
-are synthesized with `clk` at 666 ps and `axi_clk` at 1,332 ps, and placed,
-clocked and routed again on the 1.0 floorplan, in `build/grade`. Its
-function and every latency are those of 1.1, checked by the same locked
-bench and model, and no RTL was changed for it. Its ports, pin shapes, pin
-order, outline and supply pins (the M9 straps) are 1.1's, drawn from the
-final DEF of 1.1, and both clock trees are trimmed after routing to 1.1's
-insertion at SS and FF, so a chip built for 1.1 takes the grade without a
-change to its pins, bumps or tree. Its grid has denser M8 and M7 straps
-below the unchanged M9 for the drop. Record:
-[runs/grade_1g5.rst](runs/grade_1g5.rst).
+Release 1.3 adds the compact derivative of release 1.1 and leaves 1.0, 1.1
+and the 1.5 GHz grade as they are; they rebuild byte for byte. The
+derivative is a new implementation of the 1.1 sources at the 1.4 GHz
+clocks, placed, clocked and routed on its own floorplan in `build/compact`,
+in a die of 303.156 x 203.580 um (61,716.5 um2, 1.1: 68,607.7 um2). Its
+function, latencies, constraints, port budgets, modes and scan are those of
+1.1, checked by the same locked bench and model, and no RTL was changed for
+it. Its ports stand on the same edges in the same order as 1.1's, moved
+from the final DEF of 1.1 onto the smaller die. The filter region keeps its
+width, and the window channel and the channels between the thumbnail and
+history columns give the 16.5 um. The derivative has its own M9 straps at
+the pitch of M8 and one SRAM clock buffer for every two macros, which
+brought the static drop from 2.11% to 1.87%. Record:
+[runs/compact.rst](runs/compact.rst).
 
-Release 1.1 is release 1.0 with one functional ECO: a dropped summary
-leaves the report queue's loss flag set, so the next summary that is queued
-carries `LOSS` = 1 (record [runs/eco1.rst](runs/eco1.rst)).
+Release 1.2 added the 1.5 GHz grade of release 1.1, synthesized at 666 ps
+and placed and routed again on the 1.0 floorplan, with 1.1's ports, pins,
+outline, supply pins and clock insertion (record
+[runs/grade_1g5.rst](runs/grade_1g5.rst)). Release 1.1 is release 1.0 with
+one functional ECO: a dropped summary leaves the report queue's loss flag
+set, so the next summary that is queued carries `LOSS` = 1 (record
+[runs/eco1.rst](runs/eco1.rst)).
 
-![Placement of the 1.5 GHz grade](runs/layout_1g5.png)
+![Placement of the compact derivative](runs/layout_compact.png)
 
-The picture shows the placed cells of the grade's final layout (layout run
-23, signed off in runs 24 and 25) by unit (blue pixel datapath, green tile
+The picture shows the placed cells of the derivative's final layout (layout
+run 28, signed off in run 29) by unit (blue pixel datapath, green tile
 accumulators, orange classifier, magenta clustering, purple report queue,
 yellow shadow sets, red register block, grey cells without a unit name) and
-the SRAM columns in grey. The layout of 1.1 is in
-[runs/layout.png](runs/layout.png). Both are drawn by
+the SRAM columns in grey. The layouts of 1.1 and of the grade are in
+[runs/layout.png](runs/layout.png) and
+[runs/layout_1g5.png](runs/layout_1g5.png). All are drawn by
 `scripts/layout_picture.py` from the final DEF.
 
 ## Targets and results
 
-Both grades are signed off by the sign-off command with the release bars.
-The figures below come from the release run of 1.2, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit `1d06cfc` (layout run
-25 in [runs/README.rst](runs/README.rst), record
-[runs/release_1_2.rst](runs/release_1_2.rst)). That run rebuilt the layouts
-of 1.0, 1.1 and the 1.5 GHz grade byte for byte, so the figures of the
-1.4 GHz grade equal those of the release run of 1.1 (layout run 19, record
-[runs/release_1_1.rst](runs/release_1_1.rst), configuration
-`signoff/lieksa_iqd_eco1.toml`), and those of the 1.5 GHz grade equal its
-whole sign-off run (layout run 24, record
-[runs/grade_1g5.rst](runs/grade_1g5.rst), configuration
-`signoff/lieksa_iqd_1g5.toml`). Later commits change documents and run
-records only. Paths through the SRAMs rest on typical-only views, so their
-timing, power and drop figures are estimates.
+The three implementations are signed off by the sign-off command. The
+figures of 1.1 and of the 1.5 GHz grade come from the release run of 1.2,
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit
+`1d06cfc` (layout run 25 in [runs/README.rst](runs/README.rst), record
+[runs/release_1_2.rst](runs/release_1_2.rst)); those of 1.1 equal its own
+release run (layout run 19, configuration `signoff/lieksa_iqd_eco1.toml`)
+and those of the grade its whole sign-off run (layout run 24, configuration
+`signoff/lieksa_iqd_1g5.toml`). The figures of the compact derivative come
+from its whole sign-off run with `--record` on the layout of run 28
+(layout run 29, configuration `signoff/lieksa_iqd_compact.toml`). The
+release run of 1.3 has not been made at this commit. Paths through the
+SRAMs rest on typical-only views, so their timing, power and drop figures
+are estimates.
 
 ### 1.4 GHz grade (release 1.1)
 
@@ -101,6 +108,27 @@ timing, power and drop figures are estimates.
 | Coverage, mutants | as 1.1 | 100% and 100%; 28 of 30, 17 of 20 |
 | Cells | about 84,000 placed | 80,455 placed, 67,036 synthesized |
 
+### Compact derivative
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +6.5 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +7.3 ps (FF), +22.6 ps (SS) |
+| AXI4-Lite clock, 1,428 ps, `clk` divided by two | synchronous | timed with `clk` as related clocks; crossings check passes |
+| Uncertainty | 20 ps setup, 8 ps hold, 40 ps clock-port skew | as for 1.1 |
+| Port budgets | as 1.1 | worst port group +26.4 ps setup (pixel inputs), +10.3 ps hold (`s_axi_wdata`); port skew 13.0 ps; no exception |
+| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.47 ns |
+| Function and latencies | those of 1.1, tile update 8 cycles | the 12 bench runs of 1.1 pass; tile update 8 cycles, 1,000 groups per 1,000 cycles |
+| Full scan and clock gating | every register a scan flop | 13,195 scan flops in 16 chains, shift simulation passes |
+| SLVT share | at most 35% of cells | 11.4% |
+| Die | at most 61,740 um2, about 3:2 | 303.156 x 203.580 um = 61,716.5 um2, core 1.500:1; 73.2% at the floorplan by its derivation, 75.3% routed |
+| Pins | 1.1's ports on the same edges in the same order | sign-off's `frozen` (ports, pin order against 1.1's final DEF) passes |
+| Metal | signals M1 to M7, grid on M8 and M9 | routing check passes; M9 straps at 6.08 um, M8 6.08 um, M7 5.4 um |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.87% on VSS, 1.48% on VDD (126.2 mW workload at TT, 1.1: 125.5 mW) |
+| DRC, LVS | clean | LVS passes; DRC 0 markers; gate simulation 24 of 24 |
+| Coverage, mutants | as 1.1 | 100% and 100%; 28 of 30, 17 of 20 |
+| Cells | about 84,000 placed | 80,223 placed, 65,879 synthesized; wire 672 mm (1.1: 652 mm) |
+
 Two results are measured besides sign-off. The project's withdrawn-shape
 check found no view or instance of `fakeram_256x128` in the kit set-up, the
 synthesized netlist, the routed and final DEF or the GDS. The testbench's
@@ -109,29 +137,30 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-Release 1.2 is **signed off**, both grades: the release run passed every
-project check of the three final layouts and the three sign-off runs
-(32 passed, 0 failed). The sign-off command with its release bars ended
-in `SIGNOFF PASS lieksa_iqd_1g5: 30 passed` for the 1.5 GHz grade (its record
-check found the figures of run 24), `SIGNOFF
-PASS lieksa_iqd_eco1: 31 passed` for 1.1 and `SIGNOFF PASS lieksa_iqd: 29
-passed` for 1.0. The grade's project checks include the comparison of its
-LEF pins and supply pins with 1.1's and of its clock insertion with 1.1's.
-CI (`.ci/run` on a clean clone with an empty home folder) passed with 11
-passed, 0 failed in 16 minutes on commit `1d06cfc`, the release commit.
+The compact derivative is signed off by its whole sign-off run (layout run
+29), which ended in `SIGNOFF PASS lieksa_iqd_compact: 29 passed` and wrote
+its rows of `runs/signoff.csv`, and every project check of its final layout
+passed. Release 1.2 is **signed off**: its release run passed every project
+check of the three final layouts and ended in `SIGNOFF PASS
+lieksa_iqd_1g5: 30 passed`, `SIGNOFF PASS lieksa_iqd_eco1: 31 passed` and
+`SIGNOFF PASS lieksa_iqd: 29 passed`. The release run of 1.3, which signs
+off the four configurations with the release bars from a clean checkout,
+follows this commit.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
 withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
 the timing-repair stage, GDS and views; the view check; the project's
-checks; CI; functional ECO 1; the release runs of 1.0 and 1.1; the 1.5 GHz
-grade, its drop-in checks and its clock trees at 1.1's insertion.
+checks; CI; functional ECO 1; the release runs of 1.0, 1.1 and 1.2; the
+1.5 GHz grade, its drop-in checks and its clock trees at 1.1's insertion;
+the compact derivative, its floorplan by region, grid, pins and checks.
 `tb/pending` lists no open item.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
 core of 315.306 x 210.330 um (die 319.626 x 214.650 um). The RTL in `rtl/`
-is that of 1.0, and 1.1 and the 1.5 GHz grade are the RTL after
-`eco/eco1.patch`.
+is that of 1.0, and 1.1, the 1.5 GHz grade and the compact derivative are
+the RTL after `eco/eco1.patch`. The derivative's outline was fixed before
+its first layout at a core of 298.836 x 199.260 um.
 
 Release 1.0 stays buildable from this tree: `make final views` builds its
 layout and views in `build/flow`, and `make signoff-run` signs it off with
@@ -139,8 +168,11 @@ layout and views in `build/flow`, and `make signoff-run` signs it off with
 eco1-final eco1-views` in `build/eco1`, and signed off with `make
 eco1-signoff-run`. The 1.5 GHz grade is built by `make grade-final
 grade-views` in `build/grade` and signed off with `make grade-signoff-run`
-(`signoff/lieksa_iqd_1g5.toml`). Commits `1724266` and `d2d3340` are the
-release commits of 1.0 and 1.1, and commit `1d06cfc` that of 1.2.
+(`signoff/lieksa_iqd_1g5.toml`). The compact derivative is built by `make
+compact-final compact-views` in `build/compact` and signed off with `make
+compact-signoff-run` (`signoff/lieksa_iqd_compact.toml`). Commits
+`1724266`, `d2d3340` and `1d06cfc` are the release commits of 1.0, 1.1 and
+1.2.
 
 ## Known weaknesses
 
@@ -182,12 +214,27 @@ release commits of 1.0 and 1.1, and commit `1d06cfc` that of 1.2.
 - The grade's setup slack is 8.0 ps at SS and its worst input hold slack
   7.0 ps at FF, for `rpt_ready` 10.0 ps of setup: little room for a chip
   that leaves more skew or a later clock than the constraints allow.
+- The compact derivative's drop of 1.87% on VSS leaves 0.13%. Its worst
+  nodes sit at large clock buffers (a gated clock's root in the filter
+  region, the tree's second level in C0), whose places move with each
+  placement, and the flow does not place them against the grid. M8 and M9
+  take no strap wider than 2 um and stand at their tightest pitch.
+- The derivative's setup slack is 6.5 ps at SS, on a classifier product
+  that the placer spread between the filter region's south strip and C0.
+  The placer keeps 45% of the classifier's cells in the filter region and
+  its south strip (39% in 1.1); the filter region still stands at 65.8%
+  after routing, within the plan's 70%. Its pixel inputs keep 26.4 ps of
+  setup, 58.9 ps less than in 1.1.
+- The derivative's netlist is the synthesis of the 1.1 sources that ECO 1's
+  proofs use, not a synthesis run of its own; the two would be the same
+  run.
 
 ## Handed over
 
 | Item | Where |
 |---|---|
-| The 1.5 GHz grade: GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints | `make grade-views`, in `build/grade/views` |
+| The compact derivative: GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints | `make compact-views`, in `build/compact/views` |
+| The 1.5 GHz grade: the same views | `make grade-views`, in `build/grade/views` |
 | The 1.4 GHz grade, release 1.1: the same views | `make eco1-views`, in `build/eco1/views` |
 | The same views of release 1.0 | `make views`, in `build/flow/views` |
 | The constraints by mode | `constraints/lieksa_iqd_func.sdc` (1.0 and 1.1), `constraints/lieksa_iqd_1g5_func.sdc` (the grade), `constraints/lieksa_iqd_shift.sdc` (all); each views folder holds them resolved for its layout as `lieksa_iqd_func.sdc` and `lieksa_iqd_shift.sdc` |
@@ -196,8 +243,11 @@ release commits of 1.0 and 1.1, and commit `1d06cfc` that of 1.2.
 | Notes for integration | [doc/integration.rst](doc/integration.rst) |
 
 The views of 1.1 and of the 1.5 GHz grade have the pins, supply pins and
-outline of 1.0's. The integration notes give the view check of 1.1 in
-Section 7.4 and the grade's clocks, insertion and grid in Section 7.5.
+outline of 1.0's. The compact derivative has its own outline, pin
+positions, supply pins and insertion, with 1.1's ports in 1.1's order. The
+integration notes give the view check of 1.1 in Section 7.4, the grade's
+clocks, insertion and grid in Section 7.5, and the derivative's outline,
+pins, supply pins, bump plan and insertion in Section 7.6.
 
 ## Building and testing
 
@@ -205,31 +255,36 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) on release 1.0, on the patched copy of 1.1 and on the
-1.5 GHz grade at its clock, side by side. It builds the kit set-up,
-synthesis and the layouts of 1.0 and of the grade at full size through
-detailed routing and the ECO stage, side by side, holds their routed
-figures to zero or to `tb/pending`, runs the early sign-off on both placed
-designs, proves both last routed netlists equal to the RTL, and runs the
-project's floorplan, withdrawn-shape, four-state and self-test checks. It
-then runs the 1.0 final stage and the ECO 1 stage on it, holds the ECO's
-routed figures to zero, and proves the ECO netlist equal to the patched RTL.
-It ends with a line `N passed, M failed`, in about 17 minutes. CI leaves out
-the GDS, the views, the project's checks of the final layouts and the three
-whole sign-off runs, which `make signoff` runs.
+It runs the sign-off command's function checks on release 1.0 (lock,
+design, bench, coverage, mutants), on the patched copy of 1.1 and on the
+1.5 GHz grade at its clock (the same), and on the compact derivative's
+configuration (lock, design, bench), side by side. It builds the kit
+set-up, synthesis and the layouts of 1.0, of the grade and of the
+derivative at full size through detailed routing and the ECO stage, side by
+side, holds their routed figures to zero or to `tb/pending`, runs the
+derivative's floorplan and scan check, the early sign-off on the three
+placed designs, proves the three last routed netlists equal to the RTL, and
+runs the project's floorplan, withdrawn-shape, four-state and self-test
+checks. It then runs the 1.0 final stage and the ECO 1 stage on it, holds
+the ECO's routed figures to zero, and proves the ECO netlist equal to the
+patched RTL. It ends with a line `N passed, M failed`. CI leaves out the
+GDS, the views, the project's checks of the final layouts, the
+derivative's coverage and mutants (those of 1.1 run on the same RTL and
+bench) and the four whole sign-off runs, which `make signoff` runs.
 
 `make signoff` rebuilds everything from a clean tree: the 1.0 layout, GDS
-and views, the ECO and its GDS and views, then the grade's layout, GDS and
-views. It runs the project's checks of each final layout (scan shift
-through every chain, clock report at SS and FF, view check, SLVT share,
-withdrawn shape, floorplan, routed figures, four-state netlist run,
-self-tests; for the grade also the pin and insertion comparison with 1.1)
-and the whole sign-off run of each configuration (`SIGNOFF_ARGS=--release`
-for the release bars, `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`).
-`build/` may be a link to a folder elsewhere; make rebuilds everything in
-it from committed files. `make grade-paths` tables the worst path of each
-class of the grade against 1.1 from the last whole sign-off runs.
+and views, the ECO and its GDS and views, the grade's layout, GDS and
+views, then the derivative's. It runs the project's checks of each final
+layout (scan shift through every chain, clock report at SS and FF, view
+check, SLVT share, withdrawn shape, floorplan, routed figures, four-state
+netlist run, self-tests; for the grade also the pin and insertion
+comparison with 1.1) and the whole sign-off run of each configuration
+(`SIGNOFF_ARGS=--release` for the release bars, `SIGNOFF_ARGS=--record` to
+renew `runs/signoff.csv`). `build/` may be a link to a folder elsewhere;
+make rebuilds everything in it from committed files. `make grade-paths` and
+`make compact-paths` table the worst path of each class of the grade and of
+the derivative against 1.1 from the last whole sign-off runs, and `make
+compact-regions` tables the derivative's placed cells by region and unit.
 
 ## Tools
 
