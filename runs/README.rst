@@ -67,6 +67,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 28   M9 6.08, SRAM buffer per two  route       32.8       0.0         7.3         0         0      12,408
 28                                 final       39.6       0.0         6.8         0         0      12,408
 29   run 28, whole sign-off        final       39.6       0.0         6.8         0         0      12,109
+30   release 1.3, clean checkout   final       39.6       0.0         6.8         0         0      12,109
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -107,7 +108,10 @@ VSS; run 27 is a set of trial layouts of the grid and the window channel
 (the figures of one), none signed off; run 28 adds the derivative's M9
 straps at 6.08 um and an SRAM clock buffer for every two macros. Run 29 is
 the whole sign-off run of run 28's layout with ``--record``, which gave
-SIGNOFF PASS (its area figure is sign-off's, without fill and taps).
+SIGNOFF PASS (its area figure is sign-off's, without fill and taps). Run
+30 is the release run of 1.3: ``make signoff`` with the release bars on a
+clean checkout rebuilt the layouts of runs 17, 18, 23 and 28 byte for byte
+and gave SIGNOFF PASS for the four configurations.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -145,4 +149,5 @@ Record                          Subject
 ``grade_1g5.rst``               the 1.5 GHz grade of 1.1 (runs 20 to 24)
 ``release_1_2.rst``             release run of 1.2 (run 25)
 ``compact.rst``                 the compact derivative of 1.1 (runs 26 to 29)
+``release_1_3.rst``             release run of 1.3 (run 30)
 ==============================  ====================================================

@@ -49,19 +49,22 @@ the SRAM columns in grey. The layouts of 1.1 and of the grade are in
 
 ## Targets and results
 
-The three implementations are signed off by the sign-off command. The
-figures of 1.1 and of the 1.5 GHz grade come from the release run of 1.2,
-`make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit
-`1d06cfc` (layout run 25 in [runs/README.rst](runs/README.rst), record
-[runs/release_1_2.rst](runs/release_1_2.rst)); those of 1.1 equal its own
-release run (layout run 19, configuration `signoff/lieksa_iqd_eco1.toml`)
-and those of the grade its whole sign-off run (layout run 24, configuration
-`signoff/lieksa_iqd_1g5.toml`). The figures of the compact derivative come
-from its whole sign-off run with `--record` on the layout of run 28
-(layout run 29, configuration `signoff/lieksa_iqd_compact.toml`). The
-release run of 1.3 has not been made at this commit. Paths through the
-SRAMs rest on typical-only views, so their timing, power and drop figures
-are estimates.
+The three implementations and release 1.0 are signed off by the sign-off
+command with the release bars. The figures below come from the release run
+of 1.3, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit
+`ba21ae5` (layout run 30 in [runs/README.rst](runs/README.rst), record
+[runs/release_1_3.rst](runs/release_1_3.rst)). That run rebuilt the
+layouts of 1.0, 1.1, the 1.5 GHz grade and the compact derivative byte for
+byte, so the figures of 1.1 equal those of its release run (layout run 19,
+record [runs/release_1_1.rst](runs/release_1_1.rst), configuration
+`signoff/lieksa_iqd_eco1.toml`), those of the grade its whole sign-off run
+(layout run 24, record [runs/grade_1g5.rst](runs/grade_1g5.rst),
+configuration `signoff/lieksa_iqd_1g5.toml`) and those of the derivative
+its whole sign-off run (layout run 29, record
+[runs/compact.rst](runs/compact.rst), configuration
+`signoff/lieksa_iqd_compact.toml`). Later commits change the README and
+run records only. Paths through the SRAMs rest on typical-only views, so
+their timing, power and drop figures are estimates.
 
 ### 1.4 GHz grade (release 1.1)
 
@@ -137,15 +140,17 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-The compact derivative is signed off by its whole sign-off run (layout run
-29), which ended in `SIGNOFF PASS lieksa_iqd_compact: 29 passed` and wrote
-its rows of `runs/signoff.csv`, and every project check of its final layout
-passed. Release 1.2 is **signed off**: its release run passed every project
-check of the three final layouts and ended in `SIGNOFF PASS
-lieksa_iqd_1g5: 30 passed`, `SIGNOFF PASS lieksa_iqd_eco1: 31 passed` and
-`SIGNOFF PASS lieksa_iqd: 29 passed`. The release run of 1.3, which signs
-off the four configurations with the release bars from a clean checkout,
-follows this commit.
+Release 1.3 is **signed off**, all three implementations and release 1.0:
+the release run passed every project check of the four final layouts and
+the four sign-off runs (41 passed, 0 failed). The sign-off command with
+its release bars ended in `SIGNOFF PASS lieksa_iqd_compact: 30 passed` for
+the compact derivative, `SIGNOFF PASS lieksa_iqd_1g5: 30 passed` for the
+1.5 GHz grade, `SIGNOFF PASS lieksa_iqd_eco1: 31 passed` for 1.1 and
+`SIGNOFF PASS lieksa_iqd: 29 passed` for 1.0, and each record check found
+its recorded figures (19 of 19), the derivative's from run 29. CI (`.ci/run`
+on a clean clone with an empty home folder) passed with 12 passed, 0 failed
+in 19 minutes on commit `ed35811`, whose CI inputs equal those of the
+release commit `ba21ae5`.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
@@ -153,7 +158,8 @@ withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
 the timing-repair stage, GDS and views; the view check; the project's
 checks; CI; functional ECO 1; the release runs of 1.0, 1.1 and 1.2; the
 1.5 GHz grade, its drop-in checks and its clock trees at 1.1's insertion;
-the compact derivative, its floorplan by region, grid, pins and checks.
+the compact derivative, its floorplan by region, grid, pins and checks;
+the release run of 1.3.
 `tb/pending` lists no open item.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
@@ -171,8 +177,8 @@ grade-views` in `build/grade` and signed off with `make grade-signoff-run`
 (`signoff/lieksa_iqd_1g5.toml`). The compact derivative is built by `make
 compact-final compact-views` in `build/compact` and signed off with `make
 compact-signoff-run` (`signoff/lieksa_iqd_compact.toml`). Commits
-`1724266`, `d2d3340` and `1d06cfc` are the release commits of 1.0, 1.1 and
-1.2.
+`1724266`, `d2d3340`, `1d06cfc` and `ba21ae5` are the release commits of
+1.0, 1.1, 1.2 and 1.3.
 
 ## Known weaknesses
 
@@ -267,7 +273,8 @@ placed designs, proves the three last routed netlists equal to the RTL, and
 runs the project's floorplan, withdrawn-shape, four-state and self-test
 checks. It then runs the 1.0 final stage and the ECO 1 stage on it, holds
 the ECO's routed figures to zero, and proves the ECO netlist equal to the
-patched RTL. It ends with a line `N passed, M failed`. CI leaves out the
+patched RTL. It ends with a line `N passed, M failed`, in about 19
+minutes. CI leaves out the
 GDS, the views, the project's checks of the final layouts, the
 derivative's coverage and mutants (those of 1.1 run on the same RTL and
 bench) and the four whole sign-off runs, which `make signoff` runs.
