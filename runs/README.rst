@@ -55,7 +55,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 17   release, clean checkout       final       30.7       0.0         8.8         0         0      12,143
 18   ECO 1 on the run 17 layout    eco1        30.7       0.0         8.8         0         0      12,143
 19   release 1.1, clean checkout   eco1        30.7       0.0         8.8         0         0      12,143
-20   1.1 at 666 ps, 67,036 cells   route       29.0       0.0         6.5         0         0      12,380
+20   1.1 at 666 ps, 66,993 cells   route       29.0       0.0         6.5         0         0      12,380
 21   run 20, M8 at 5.4 um          route       25.3       0.0         8.0         0         77     12,515
 22   1.1's pins, M8 6.08, M7 5.4   route       34.4       0.0         6.7         0         0      12,381
 23   SLVT gates, insertion trim    route       29.3       0.0         7.3         0         0      12,429

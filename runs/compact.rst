@@ -41,13 +41,17 @@ Run  Change                            Setup SS  Hold FF   Insertion SS    Drop 
 ===  ================================  ========  ========  ==============  ===========  =====  ======  ==========
 26   first floorplan, grade's grid     +11.6     +6.6      353.9 / 363.6   2.11 / 2.08  0      6.5%    661,328
 27   trial layouts of the grid         \-        \-        \-              2.06 to 2.2  0      \-      \-
-28   M9 at 6.08 um, SRAM clock buffer  +6.5 *    +7.3 *    322.2 / 335.7   1.87 / 1.48  0      10.1%   672,217
+28   M9 at 6.08 um, SRAM clock buffer  +6.5 *    +7.3 *    322.2 / 335.7   1.87 / 1.48  0      11.4%   672,217
      for every two macros
-29   whole sign-off of run 28          +6.5      +7.3      319.9 / 333.9   1.87 / 1.48  0      10.1%   672,217
+29   whole sign-off of run 28          +6.5      +7.3      319.9 / 333.9   1.87 / 1.48  0      11.4%   672,217
 ===  ================================  ========  ========  ==============  ===========  =====  ======  ==========
 
 Insertion is the flow's clock report after the final stage, and
-sign-off's own figures in run 29. The timing of run 28 (*) is that of its
+sign-off's own figures in run 29. SLVT of runs 28 and 29 is the share of the
+final netlist's logic cells that the project's SLVT check counts, taps, fill
+and macros left out. The flow's report counts the 10,261 tap cells as well
+and gave 10.1% for the same layout, the figure that this table first showed.
+Run 26's 6.5% is the flow's report. The timing of run 28 (*) is that of its
 whole sign-off run, run 29, since its ``--only`` runs covered power, drop,
 DRC and LVS alone. Runs 26 to 28
 ran with 1.1's tree settings and no insertion target; the flow pads

@@ -63,8 +63,9 @@ after ``clocks`` failed on port skew (below), before it wrote its figures
 3 Run 20: first synthesis and layout at 666 ps
 ==============================================
 
-Synthesis at the grade's period built faster logic than at 714 ps (67,036
-cells against 65,879), and the layout closed with 12.5% SLVT against 6.1%.
+Synthesis at the grade's period built faster logic than at 714 ps (66,993
+cells against 65,879, both sign-off's count without the 43 macros; the
+synthesis log gives 67,036 with them), and the layout closed with 12.5% SLVT against 6.1%.
 Sign-off's setup slack was +7.3 ps at SS, where the plan had expected the
 worst paths of 1.1 to be about 38 ps short on the same netlist. The worst
 endpoints were the accumulate loop behind ``take_this`` (+7.3 ps, into

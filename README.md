@@ -109,7 +109,7 @@ their timing, power and drop figures are estimates.
 | Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.96% on VSS, 1.39% on VDD (129.8 mW workload at TT) |
 | DRC, LVS | clean | LVS passes; DRC 0 markers; gate simulation 24 of 24 |
 | Coverage, mutants | as 1.1 | 100% and 100%; 28 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 80,455 placed, 67,036 synthesized |
+| Cells | about 84,000 placed | 80,455 placed; 66,993 synthesized (sign-off's `synth_cells`, without the 43 macros) |
 
 ### Compact derivative
 
