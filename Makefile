@@ -17,6 +17,7 @@ REPORTS     := $(FLOW)/reports
 ECO1        := $(BUILD)/eco1
 GRADE       := $(BUILD)/grade
 COMPACT     := $(BUILD)/compact
+LOWPOWER    := $(BUILD)/lowpower
 DESIGN_JSON ?= design.json
 THREADS     ?= 8
 PYTHON      ?= python3
@@ -264,7 +265,7 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(FLOW) $(ECO1) $(GRADE) $(COMPACT) $(BUILD)/kit
+	rm -rf $(FLOW) $(ECO1) $(GRADE) $(COMPACT) $(LOWPOWER) $(BUILD)/kit
 
 # ------------------------------------------------------------------------------
 # Testbench and simulation
@@ -276,3 +277,4 @@ include mk/eco1.mk
 include mk/grade.mk
 include mk/grade_checks.mk
 include mk/compact.mk
+include mk/lowpower.mk

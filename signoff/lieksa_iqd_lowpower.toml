@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------------------
+# lieksa_iqd_lowpower.toml     sign-off configuration of stepping B
+# ------------------------------------------------------------------------------
+
+# The stepping keeps the grid of 1.1, so it takes the feed points of 1.1 from
+# the same bump plan.
+include = ["signoff/lieksa_iqd_lowpower.limits.toml", "signoff/lieksa_iqd.sources.toml"]
+design  = "build/lowpower/design.json"
+patience = 3
+
+# axi_clk is clk divided by two in the chip's clock controller, edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+# The 1.1 sources with the power patch synthesized at 714 ps, and the
+# stepping's own layout
+[files]
+synth = "build/lowpower/synth/lieksa_iqd.v"
+def   = "build/lowpower/final/lieksa_iqd.def"
+gds   = "build/lowpower/final/lieksa_iqd.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lieksa_iqd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lieksa_iqd_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/iqd_sram_trace_pkg.sv", "tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/iqd_sram_trace_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["rpt_data[16]", "rpt_data[17]", "rpt_data[18]", "rpt_data[19]", "rpt_data[20]",
+          "rpt_data[21]", "rpt_data[22]", "rpt_data[23]", "rpt_data[24]", "rpt_data[25]",
+          "rpt_data[26]"]
+reason = "bits 26:16 are 0 in both the region word and the summary word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word aligned and the two low address bits are ignored"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "iqd_cluster"
+text   = ["default: begin"]
+reason = "the state register only ever holds the five codes of its type"
+
+[[coverage.exclude]]
+module = "iqd_tile_accum"
+text   = ["if (!(pending[!acc_buf] & !released[!acc_buf])) begin"]
+reason = "the classifier frees a buffer within the 512 cycles of the shortest tile row, so the other buffer is never still pending at a swap; an assertion holds it"
+
+# ------------------------------------------------------------------------------
+# Drop-in outline and pins of release 1.1
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/eco1/final/lieksa_iqd.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the stepping drops into the chip's slot of release 1.1: the same ports, pin shapes, pin order and outline as the final layout of release 1.1; cells, trees and wires are its own"
