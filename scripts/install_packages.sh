@@ -12,6 +12,7 @@ declare -A packages=(
   [sha256sum]=coreutils
   [git]=git
   [patch]=patch
+  [z3]=z3
 )
 
 missing=()
