@@ -127,10 +127,132 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $tree_drivers] tree buffers to hang SRAM gates on"
 if {![llength $tree_drivers]} { error "cts: no clock tree buffers found" }
+
+# Each gate is timed by the mean arrival at its SRAMs, as {input mean}.
+proc sram_gate_times {gate} {
+    set gate_in [pin_clock_arrival "[string map {\\ {}} [$gate getName]]/CLK" clk func_slow]
+    set sram_times {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                lappend sram_times [pin_clock_arrival "[string map {\\ {}} [[$load getInst] getName]]/clk" clk func_slow]
+            }
+        }
+    }
+    if {![llength $sram_times]} { error "cts: no SRAM clock arrival behind [$gate getName]" }
+    return [list $gate_in [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]]
+}
+
+if {$sram_gate_hang eq "tap"} {
+    # Only nets of the clk tree ahead of every register clock gate qualify,
+    # since a gate hung below one would be clocked through its enable, and
+    # none of the trunk, whose load every register would wait for.
+    set trunk {}
+    set net [[$block findBTerm clk] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
+        if {[llength $loads] != 1 || [[lindex $loads 0] findITerm Y] eq "NULL"} break
+        lappend trunk [lindex $loads 0]
+        set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+    set taps {}
+    foreach driver $tree_drivers {
+        if {$driver in $trunk} continue
+        set net [[$driver findITerm A] getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+            set source "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set source [[$iterm getInst] findITerm A] }
+            }
+            set net [expr {$source eq "NULL" ? "NULL" : [$source getNet]}]
+        }
+        if {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] clk] >= 0} {
+            lappend taps $driver
+        }
+    }
+    puts "cts: [llength $taps] of them ahead of the register clock gates and below the trunk"
+    if {![llength $taps]} { error "cts: no tree net to hang SRAM gates on" }
+
+    # A wire from the tree took 0.1 to 0.3 ps/um and slowed the cell that
+    # drives it, so no estimate serves. Each gate in turn is tried on the nets
+    # that an estimate of sram_tap_wire_delay ranks first, and takes the one
+    # whose SRAMs then lead by the least above the lead less its tolerance.
+    # Six gates on one net made it 25 ps late, so a net takes at most
+    # sram_gates_per_tap.
+    set low_lead [expr {$sram_clock_lead - $sram_clock_lead_tolerance}]
+    set register_mean [mean_clock_arrival clk func_slow]
+    set taken {}
+    foreach gate $sram_gates {
+        lassign [sram_gate_times $gate] gate_in sram_mean
+        set wanted [expr {$register_mean - $sram_clock_lead - ($sram_mean - $gate_in)}]
+        lassign [$gate getLocation] gate_x gate_y
+        set ranked {}
+        foreach driver $taps {
+            if {[dict exists $taken $driver] && [dict get $taken $driver] >= $sram_gates_per_tap} continue
+            set time [pin_clock_arrival "[string map {\\ {}} [$driver getName]]/Y" clk func_slow]
+            if {$time eq ""} continue
+            lassign [$driver getLocation] x y
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            lappend ranked [list [expr {abs($time + $sram_tap_wire_delay * $distance - $wanted)}] $driver]
+        }
+        set gate_pin [$gate findITerm CLK]
+        set best ""
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_gate_tries - 1}]] {
+            set driver [lindex $entry 1]
+            $gate_pin disconnect
+            $gate_pin connect [[$driver findITerm Y] getNet]
+            estimate_parasitics -placement
+            set lead [expr {$register_mean - [lindex [sram_gate_times $gate] 1]}]
+            set fits [expr {$lead >= $low_lead}]
+            if {$best eq "" || ($fits && (![lindex $best 2] || $lead < [lindex $best 1])) ||
+                (!$fits && ![lindex $best 2] && $lead > [lindex $best 1])} {
+                set best [list $driver $lead $fits]
+            }
+        }
+        if {$best eq ""} { error "cts: no tree net for [$gate getName]" }
+        set driver [lindex $best 0]
+        dict incr taken $driver
+        set tree_net [[$driver findITerm Y] getNet]
+        $gate_pin disconnect
+        $gate_pin connect $tree_net
+        puts [format "cts: %s hung on %s (%.1f ps wanted at its input, lead %.1f ps)" \
+                  [$gate getName] [$tree_net getName] $wanted [lindex $best 1]]
+    }
+    estimate_parasitics -placement
+
+    # Gates that lead by too much are then held back by buffers at their clock
+    # pins, one a round.
+    set high_lead [expr {$sram_clock_lead + $sram_clock_lead_tolerance}]
+    for {set round 0} {$round < 8} {incr round} {
+        set register_mean [mean_clock_arrival clk func_slow]
+        set padded 0
+        foreach gate $sram_gates {
+            if {$register_mean - [lindex [sram_gate_times $gate] 1] <= $high_lead} continue
+            set gate_name [string map {\\ {}} [$gate getName]]
+            lassign [$gate getLocation] gate_x gate_y
+            insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $gate_name/CLK] \
+                -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+                -buffer_name sram_gate_delay -net_name sram_gate_delay
+            incr padded
+        }
+        if {!$padded} break
+        estimate_parasitics -placement
+    }
+    set register_mean [mean_clock_arrival clk func_slow]
+    foreach gate $sram_gates {
+        set lead [expr {$register_mean - [lindex [sram_gate_times $gate] 1]}]
+        puts [format "cts: %s, SRAMs lead by %.1f ps%s" [$gate getName] $lead [expr {$lead < $low_lead ? ", too little" : ""}]]
+    }
+    set sram_passes {}
+} else {
+    set sram_passes {1 2}
+}
+
 # A second pass corrects each gate by what its wire from the tree took in the
 # first, which the first pass could only estimate (0.05 ps/um).
 set wire_delay {}
-foreach pass {1 2} {
+foreach pass $sram_passes {
     set register_mean [mean_clock_arrival clk func_slow]
     foreach gate $sram_gates {
         set gate_name [string map {\\ {}} [$gate getName]]
@@ -227,6 +349,14 @@ estimate_parasitics -placement
 clock_report cts_tree
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
+
+# The spare flops and their gates are held from here on. Held before the
+# repair, they left a hold miss of 1.2 ps on a scan link beside a spare flop,
+# since no buffer can be put at a pin of a cell under dont_touch.
+if {$spare_fabric} {
+    source $flow_root/flow/spare.tcl
+    spare_hold_clocked
+}
 check_placement
 
 # ------------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 #
 # scan_replace_flops runs after the floorplan, scan_stitch_chains after a first
-# global placement.
+# global placement (in stepping B after the timing-driven one).
 
 proc scan_net_of {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -137,6 +137,7 @@ proc scan_stitch_chains {} {
             set first [expr {$band * $count / $bands}]
             set last [expr {($band + 1) * $count / $bands - 1}]
             set band_flops [lsort -integer -index 1 [lrange $sorted $first $last]]
+            if {$::scan_branch_order} { set band_flops [scan_order_by_branch $band_flops] }
             dict set members [lindex $chains $band] $band_flops
         }
     }
@@ -166,7 +167,58 @@ proc scan_stitch_chains {} {
     }
 
     puts "scan: [dict size $members] chains stitched, lengths $lengths"
+    if {$::scan_branch_order} {
+        set changes 0
+        dict for {chain band_flops} $members {
+            set previous ""
+            foreach entry $band_flops {
+                set branch [[scan_net_of [lindex $entry 0] CLK] getName]
+                if {$previous ne "" && $branch ne $previous} { incr changes }
+                set previous $branch
+            }
+        }
+        puts "scan: $changes changes of clock branch along the chains"
+    }
     return $members
+}
+
+# The flops of a band go one clock branch (the net at their clock pins) at a
+# time, the branches by their mean x from west to east, each run turning back
+# where the last ended.
+proc scan_order_by_branch {band_flops} {
+    set runs {}
+    foreach entry $band_flops {
+        set net [scan_net_of [lindex $entry 0] CLK]
+        if {$net eq "NULL"} { error "scan: [[lindex $entry 0] getName] has no clock net" }
+        dict lappend runs [$net getName] $entry
+    }
+    set keyed {}
+    dict for {branch entries} $runs {
+        set sum 0.0
+        foreach entry $entries { set sum [expr {$sum + [lindex $entry 1]}] }
+        lappend keyed [list [expr {$sum / [llength $entries]}] $entries $branch]
+    }
+
+    # A chain neither starts nor ends on a spare flop, because its ends are
+    # port paths, which sign-off holds near the mean clock arrival.
+    set keyed [lsort -real -index 0 $keyed]
+    set inner [lsearch -all -not -glob [lmap run $keyed { lindex $run 2 }] spare_*]
+    if {[llength $inner] > 1} {
+        set first [lindex $inner 0]
+        set last [lindex $inner end]
+        set keyed [concat [lrange $keyed $first $first] [lrange $keyed 0 $first-1] \
+                          [lrange $keyed $first+1 $last-1] [lrange $keyed $last+1 end] [lrange $keyed $last $last]]
+    }
+
+    set ordered {}
+    set backward 0
+    foreach run $keyed {
+        set entries [lsort -integer -index 1 [lindex $run 1]]
+        if {$backward} { set entries [lreverse $entries] }
+        lappend ordered {*}$entries
+        set backward [expr {!$backward}]
+    }
+    return $ordered
 }
 
 # ------------------------------------------------------------------------------

@@ -28,6 +28,19 @@ proc by_die {value_full value_compact} {
     return $value_full
 }
 
+# Stepping B (FLOW_STEPPING b) is a new layout of the 1.1 function with the
+# power patch, on the full die at 1.4 GHz. by_stepping gives the setting of
+# stepping A first, then stepping B's.
+set flow_stepping [setting_from_env FLOW_STEPPING a]
+if {$flow_stepping ni {a b}} { error "settings: unknown stepping '$flow_stepping'" }
+if {$flow_stepping eq "b" && ($flow_grade ne "1g4" || $flow_die ne "full")} {
+    error "settings: stepping B is a 1.4 GHz layout of the full die"
+}
+proc by_stepping {value_a value_b} {
+    if {$::flow_stepping eq "b"} { return $value_b }
+    return $value_a
+}
+
 # ------------------------------------------------------------------------------
 # Design and paths
 # ------------------------------------------------------------------------------
@@ -162,7 +175,8 @@ set west_pins  {clk rst_n scan_en scan_in*}
 set pixel_pins {pix_*}
 set east_pins  {rpt_* s_axi_* axi_clk axi_rst_n irq scan_out*}
 set pixel_span 60.0
-set pin_placement [by_die [by_grade {} flow/pins_release_1_1.tcl] flow/pins_compact.tcl]
+set pin_placement [by_stepping [by_die [by_grade {} flow/pins_release_1_1.tcl] flow/pins_compact.tcl] \
+                       flow/pins_release_1_1.tcl]
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -196,6 +210,11 @@ set grid_upper_rc  {M8 8.4e-3 M9 8.9e-3}
 
 set scan_chain_count  16
 set scan_axi_chains   {15}
+# Stepping B takes each band of a chain one clock branch at a time, since
+# neighbours on different branches took most of 1.1's hold buffers in shift.
+# On the stepping's first placement the clock tree stage then added 2,693
+# hold buffers, against 7,615 with the chains ordered by place alone.
+set scan_branch_order [by_stepping 0 1]
 set scan_flop_map {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -213,6 +232,38 @@ set place_density      0.72
 set max_fanout         32
 set signal_layers      M2-M7
 set clock_layers       M4-M7
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Stepping B carries clusters of spare gates for metal-only changes, about 1%
+# of the placed cells. A cluster holds one cell of each kind, with its inputs
+# tied low by its own tie cell and its outputs open. The spare flop of a
+# cluster is clocked by a gate of its region that opens only in reset and
+# shift, so that it loads its tied value and then holds it.
+set spare_fabric        [by_stepping 0 1]
+set spare_cells {
+    tie   TIELOx1_ASAP7_75t_L
+    nand  NAND2x1_ASAP7_75t_L
+    nor   NOR2x1_ASAP7_75t_L
+    inv   INVx1_ASAP7_75t_L
+    buf   BUFx2_ASAP7_75t_L
+    aoi   AOI21x1_ASAP7_75t_L
+    flop  SDFHx1_ASAP7_75t_L
+}
+set spare_share         0.01
+set spare_gate_cell     ICGx1_ASAP7_75t_L
+# The QN pin of this register is high while the core is in reset.
+set spare_reset_register core_rst_n
+
+# Every register of the control units gets a cluster within the reach (in um,
+# along x and y) before legalization. Legalization moves a cluster by a few um
+# in the densest rows, so the stage fails beyond the limit. At 25 um the wire
+# to a spare adds about 4.3 fF (0.173 fF/um), the load of some eight inputs.
+set spare_control_units {u_classifier u_cluster u_report_queue u_regs}
+set spare_control_reach 18.0
+set spare_control_limit 25.0
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -237,6 +288,18 @@ set clock_tree_options [by_grade {-apply_ndr none} {-apply_ndr half -distance_be
 set clock_gate_cell    [by_grade {} ICGx3_ASAP7_75t_SL]
 
 set sram_clock_lead    60
+# How the SRAM gates are hung on the tree: "cost" weighs each tree net's
+# arrival against the wire to it, "tap" tries each gate on the nets ahead of
+# the register clock gates and keeps the one measured best. Stepping B has a
+# gate for each macro or pair of macros (25 gates). On its first placement
+# "cost" left leads of 3 to 82 ps at SS with four gates on each of two nets,
+# and on a trial netlist it hung gates behind register clock gates. "tap"
+# gave 42 to 65 ps.
+set sram_gate_hang      [by_stepping cost tap]
+set sram_tap_wire_delay 0.25
+set sram_gate_tries     8
+set sram_gates_per_tap  2
+set sram_clock_lead_tolerance 8
 set sram_clock_buffer  BUFx12f_ASAP7_75t_SL
 # In the derivative's 9 um window channel, the buffers of the two line-store
 # columns stood 3 um apart and drew 92 uW there, the worst VSS node of its
@@ -251,10 +314,12 @@ set clock_balance_tolerance 10
 # the insertion of release 1.1, so it takes those figures. The trim adds,
 # takes out and resizes the cells ahead of each tree's first branch, which
 # move every register alike.
-set clock_insertion_target [by_grade {} {
+# Stepping B replaces 1.1 in the same way.
+set release_1_1_insertion {
     clk     {func_slow 322.2 func_fast 203.1}
     axi_clk {func_slow 341.7 func_fast 217.3}
-}]
+}
+set clock_insertion_target [by_stepping [by_grade {} $release_1_1_insertion] $release_1_1_insertion]
 set clock_insertion_tolerance 2.0
 # What routing took off the mean arrival estimated on placement, at SS, over
 # five layouts with the grade's tree settings (within 3 ps for clk and 6 ps

@@ -62,3 +62,9 @@ if {$corner eq "slow"} {
     foreach port {clk axi_clk} { [[ord::get_db_block] findBTerm $port] setSigType CLOCK }
     write_abstract_lef $view_dir/$design.lef
 }
+
+# The spare cells go with the views of a stepping that has them.
+if {$corner eq "slow" && $spare_fabric} {
+    source $flow_root/flow/spare.tcl
+    spare_write_list $view_dir/$design.spares.txt "flow/views.tcl from the final layout"
+}

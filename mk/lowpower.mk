@@ -87,7 +87,7 @@ $(LOWPOWER_STAMPS)/floorplan.hash: $(LOWPOWER)/synth/$(TOP).v flow/floorplan.tcl
 $(LOWPOWER_STAMPS)/place.hash: $(LOWPOWER)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spare.tcl \
                                $(LOWPOWER_COMMON) FORCE
 	$(call content_stamp,$(ROUTER) place lowpower $(LOWPOWER_THREADS))
-$(LOWPOWER_STAMPS)/cts.hash: $(LOWPOWER)/place.odb flow/cts.tcl $(LOWPOWER_COMMON) FORCE
+$(LOWPOWER_STAMPS)/cts.hash: $(LOWPOWER)/place.odb flow/cts.tcl flow/spare.tcl $(LOWPOWER_COMMON) FORCE
 	$(call content_stamp,$(ROUTER) cts lowpower $(LOWPOWER_THREADS))
 $(LOWPOWER_STAMPS)/route.hash: $(LOWPOWER)/cts.odb flow/route.tcl $(LOWPOWER_COMMON) FORCE
 	$(call content_stamp,$(ROUTER) route lowpower $(LOWPOWER_THREADS))
@@ -183,7 +183,8 @@ lowpower-check-floorplan:
 	FLOW_STEPPING=b $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	    --plan $(LOWPOWER)/floorplan_plan.txt --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
 	    $(addprefix --lef ,$(wildcard $(KIT)/lef/asap7sc7p5t_28_*.lef $(KIT)/lef/fakeram*.lef)) \
-	    --floorplan $(LOWPOWER)/floorplan.def --placed $(LOWPOWER)/place.def
+	    --floorplan $(LOWPOWER)/floorplan.def --placed $(LOWPOWER)/place.def \
+	    --selftest tests/cases/floorplan_faults.txt
 
 lowpower-check-withdrawn:
 	$(call require,$(KIT)/MANIFEST $(LOWPOWER)/synth/$(TOP).v $(LOWPOWER)/route.def \

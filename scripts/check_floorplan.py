@@ -40,9 +40,11 @@ SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name {target_utilization aspect_width aspect_height macro_halo row_halo short_row_segment
               signal_layers clock_layers scan_chain_count scan_axi_chains west_pins pixel_pins
-              east_pins pixel_span tap_cell} {
+              east_pins pixel_span tap_cell flow_stepping spare_fabric spare_share spare_control_units
+              spare_control_limit spare_reset_register} {
     puts "$name\t[set $name]"
 }
+dict for {kind cell} $spare_cells { puts "spare_cell\t$kind $cell" }
 foreach strap $grid_straps { puts "strap\t[lindex $strap 0]" }
 foreach column $floorplan_columns { puts "column\t$column" }
 """
@@ -59,10 +61,10 @@ def read_settings(path):
         raise InputError(f"tclsh: {error}")
     if run.returncode != 0:
         raise InputError(f"{path}: {run.stderr.strip()}")
-    settings = {"strap": [], "column": []}
+    settings = {"strap": [], "column": [], "spare_cell": []}
     for line in run.stdout.splitlines():
         name, _, value = line.partition("\t")
-        if name in ("strap", "column"):
+        if name in ("strap", "column", "spare_cell"):
             settings[name].append(value)
         else:
             settings[name] = value
@@ -433,6 +435,9 @@ def run_checks(layout_floorplan, layout_placed, masters, settings, plan, report)
     # Scan chains
     check_chains(layout, masters, settings, report)
 
+    # Spare cells
+    check_spares(layout, masters, settings, report)
+
 
 class Connections:
     """Pin-to-net index of a parsed DEF, with the walks that the scan check needs."""
@@ -478,6 +483,26 @@ class Connections:
                     if output and (inst, output) in self.net_of:
                         stack.append(self.net_of[(inst, output)])
         return found
+
+    def source(self, net):
+        """The pin that drives a net back through buffers and inverters, with the
+        number of inversions on the way: (inst, pin, inversions)."""
+        inversions = 0
+        for _ in range(64):
+            driver = None
+            for member, pin in self.layout["nets"].get(net, []):
+                if member == "PIN":
+                    return "PIN", pin, inversions
+                if self.direction(member, pin) == "OUTPUT":
+                    driver = (member, pin)
+            if driver is None:
+                return None, None, inversions
+            master = self.master_of(driver[0])
+            if not master.startswith(BUFFER_PREFIXES):
+                return driver[0], driver[1], inversions
+            inversions += master.startswith("INV")
+            net = self.net_of.get((driver[0], "A"))
+        return None, None, inversions
 
     def clock_root(self, inst):
         """The port that clocks a flop, back through buffers, inverters and clock gates."""
@@ -554,6 +579,140 @@ def check_chains(layout, masters, settings, report):
                  f"{len(chained)} of {len(scan_flops)} scan flops")
 
 
+SPARE_CELL = re.compile(r"^spare_(.+)_(\d+)_([a-z]+)$")
+
+
+def spare_clusters(layout):
+    """Spare cells by cluster, {(region, index): {kind: name}}."""
+    clusters = defaultdict(dict)
+    for name in layout["components"]:
+        match = SPARE_CELL.match(name)
+        if match:
+            region, index, kind = match.groups()
+            clusters[(region, int(index))][kind] = name
+    return clusters
+
+
+def cell_centre(component, masters):
+    width, height = masters[component["master"]]["size"]
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def control_pattern(settings):
+    units = settings["spare_control_units"].split()
+    return re.compile(r"^(?:" + "|".join(re.escape(u) for u in units) + r")\.")
+
+
+def cluster_centres(layout, masters):
+    centres = {}
+    for key, cells in spare_clusters(layout).items():
+        points = [cell_centre(layout["components"][name], masters) for name in cells.values()
+                  if layout["components"][name]["x"] is not None]
+        if points:
+            centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    return centres
+
+
+def check_spares(layout, masters, settings, report):
+    components = layout["components"]
+    clusters = spare_clusters(layout)
+    gates = [name for name in components if re.match(r"^spare_.+_gate$", name)]
+    if settings["spare_fabric"] != "1":
+        failures = [f"{len(clusters)} spare clusters and {len(gates)} spare gates in stepping "
+                    f"{settings['flow_stepping']}, which has no spare fabric"] if clusters or gates else []
+        report.check("spares", failures, f"no spare fabric in stepping {settings['flow_stepping']}")
+        report.check("spare_reach", [], "no spare fabric")
+        return
+
+    wanted = dict(entry.split() for entry in settings["spare_cell"])
+    links = Connections(layout, masters)
+    failures = []
+    if not clusters:
+        failures.append("no spare clusters")
+    by_region = defaultdict(int)
+    for (region, index), cells in sorted(clusters.items()):
+        by_region[region] += 1
+        label = f"spare_{region}_{index}"
+        missing = sorted(set(wanted) - set(cells))
+        if missing:
+            failures.append(f"{label} lacks {', '.join(missing)}")
+        for kind, name in sorted(cells.items()):
+            component = components[name]
+            if kind in wanted and component["master"] != wanted[kind]:
+                failures.append(f"{name} is a {component['master']}, not a {wanted[kind]}")
+            if component["status"] != "FIXED":
+                failures.append(f"{name} is {component['status']}, not fixed in place")
+        tie = cells.get("tie")
+        tie_net = None
+        if tie is not None:
+            outputs = [pin for pin, direction in masters[components[tie]["master"]]["pins"].items()
+                       if direction == "OUTPUT"]
+            tie_net = links.net_of.get((tie, outputs[0])) if outputs else None
+        for kind, name in sorted(cells.items()):
+            if kind == "tie":
+                continue
+            pins = masters[components[name]["master"]]["pins"]
+            inputs = [pin for pin, direction in pins.items()
+                      if direction == "INPUT" and pin not in ("VDD", "VSS")]
+            if kind == "flop":
+                inputs = ["D"]
+            for pin in inputs:
+                if tie_net is None or links.net_of.get((name, pin)) != tie_net:
+                    failures.append(f"{name}/{pin} is not tied at its cluster")
+            if kind == "flop":
+                gate = links.source(links.net_of.get((name, "CLK")))[0]
+                if gate is None or not re.match(r"^spare_.+_gate$", gate):
+                    failures.append(f"{name} is clocked by {gate}, not by a spare gate")
+            else:
+                for pin, direction in pins.items():
+                    net = links.net_of.get((name, pin))
+                    if direction == "OUTPUT" and net and len(layout["nets"].get(net, [])) > 1:
+                        failures.append(f"{name}/{pin} drives net {net}")
+    # Each gate opens in reset, from the QN of the reset register, and in shift
+    reset = re.compile(r"^" + re.escape(settings["spare_reset_register"]) + r"(\$|_reg$|$)")
+    for gate in sorted(gates):
+        inst, pin, inversions = links.source(links.net_of.get((gate, "ENA")))
+        if inst is None or not reset.match(inst) or (pin == "QN") != (inversions % 2 == 0):
+            failures.append(f"{gate}/ENA comes from {inst}/{pin} with {inversions} inversions, "
+                            f"not from the inverted {settings['spare_reset_register']}")
+        inst, pin, _ = links.source(links.net_of.get((gate, "SE")))
+        if (inst, pin) != ("PIN", "scan_en"):
+            failures.append(f"{gate}/SE comes from {inst}/{pin}, not from scan_en")
+
+    cells = sum(1 for c in components.values() if not is_block(c, masters)
+                and "SPACER" not in masters.get(c["master"], {"class": ""})["class"])
+    spare_count = sum(len(c) for c in clusters.values())
+    share = 100.0 * spare_count / cells if cells else 0.0
+    target = 100.0 * float(settings["spare_share"])
+    if clusters and not 0.5 * target <= share <= 2.0 * target:
+        failures.append(f"spare cells are {share:.2f}% of the cells, not near {target:.1f}%")
+    regions = ", ".join(f"{region} {count}" for region, count in sorted(by_region.items()))
+    report.check("spares", failures[:20] + ([f"{len(failures) - 20} more"] if len(failures) > 20 else []),
+                 f"{len(clusters)} clusters, {spare_count} cells ({share:.2f}% of {cells}), "
+                 f"{len(gates)} gates; by region: {regions}")
+
+    # Every control register has a cluster within the limit
+    limit = float(settings["spare_control_limit"])
+    centres = cluster_centres(layout, masters)
+    pattern = control_pattern(settings)
+    worst, worst_name, counted = 0.0, None, 0
+    for name, component in components.items():
+        if not component["master"].startswith("SDF") or not pattern.match(name) or component["x"] is None:
+            continue
+        counted += 1
+        x, y = cell_centre(component, masters)
+        nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=math.inf)
+        if nearest > worst:
+            worst, worst_name = nearest, name
+    failures = []
+    if not counted:
+        failures.append("no control registers")
+    if worst > limit:
+        failures.append(f"{worst_name} lies {worst:.1f} um from the nearest cluster, over {limit:.1f} um")
+    report.check("spare_reach", failures, f"{counted} control registers, the farthest {worst:.1f} um "
+                 f"from a cluster ({worst_name})")
+
+
 # ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
@@ -606,6 +765,43 @@ def plant(fault, floorplan, placed, masters, plan, settings):
                 break
     elif kind == "signal_on_m8":
         placed["routed_layers"].add("M8")
+    elif kind == "spares_removed":
+        for name in [n for n in components if n.startswith("spare_")]:
+            del components[name]
+    elif kind == "spare_cell_missing":
+        cells = spare_clusters(placed)[min(spare_clusters(placed))]
+        del components[cells["nand"]]
+    elif kind == "spare_cell_not_fixed":
+        cells = spare_clusters(placed)[min(spare_clusters(placed))]
+        components[cells["inv"]]["status"] = "PLACED"
+    elif kind == "spare_input_open":
+        cells = spare_clusters(placed)[min(spare_clusters(placed))]
+        for net, members in placed["nets"].items():
+            if (cells["nor"], "A") in members:
+                placed["nets"][net] = [m for m in members if m != (cells["nor"], "A")]
+                break
+    elif kind == "spare_far_from_control":
+        pattern = control_pattern(settings)
+        limit = float(settings["spare_control_limit"])
+        register = next(n for n in sorted(components) if components[n]["master"].startswith("SDF")
+                        and pattern.match(n))
+        x, y = cell_centre(components[register], masters)
+        for key, (cx, cy) in cluster_centres(placed, masters).items():
+            if abs(x - cx) + abs(y - cy) <= limit:
+                for name in spare_clusters(placed)[key].values():
+                    del components[name]
+    elif kind == "spare_gate_always_open":
+        gate = next(n for n in sorted(components) if re.match(r"^spare_.+_gate$", n))
+        for net, members in placed["nets"].items():
+            if (gate, "ENA") in members:
+                placed["nets"][net] = [m for m in members if m != (gate, "ENA")]
+                break
+        placed["nets"]["spare_fault_high"] = [("spare_fault_tie", "H"), (gate, "ENA")]
+        components["spare_fault_tie"] = {"master": "TIEHIx1_ASAP7_75t_L", "status": "FIXED",
+                                         "x": components[gate]["x"], "y": components[gate]["y"], "orient": "N"}
+    elif kind == "spare_in_stepping_a":
+        cell = next(n for n, c in sorted(components.items()) if c["master"].startswith("NAND2"))
+        components["spare_filter_m_0_nand"] = dict(components[cell])
     else:
         raise InputError(f"unknown fault '{kind}'")
 
@@ -640,7 +836,14 @@ def main():
             line = line.split("#", 1)[0].strip()
             if not line:
                 continue
-            fault, check = line.rsplit(None, 1)
+            words = line.split()
+            stepping = None
+            if len(words) > 2 and words[-1] in ("a", "b"):
+                stepping = words.pop()
+            fault, check = " ".join(words[:-1]), words[-1]
+            if stepping is not None and stepping != settings["flow_stepping"]:
+                print(f"check_floorplan: fault {fault:<24} not planted, for stepping {stepping} only")
+                continue
             cases += 1
             copies = [copy.deepcopy(x) for x in (floorplan, placed, plan)]
             try:
