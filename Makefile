@@ -224,31 +224,38 @@ ci-route: check-route
 
 ci-checks: check-floorplan check-withdrawn check-selftest check-xcheck-rtl
 
-# CI adds the function checks of ECO 1, of the 1.5 GHz grade and of the compact
-# derivative, the ECO stage of 1.1 with its proof, and the flows of the grade
-# and of the derivative through their ECO stages beside the 1.0 flow, each with
-# its route check, early sign-off and proof, and the derivative's floorplan
-# and scan check. It leaves out the GDS, the views and the whole sign-off runs.
-# Steps joined by + run side by side, the function checks at 4 threads each.
+# CI adds the function checks of ECO 1, of the 1.5 GHz grade, of the compact
+# derivative and of stepping B, the ECO stage of 1.1 with its proof, and the
+# flows of the grade, the derivative and the stepping through their ECO stages
+# beside the 1.0 flow, each with its route check, early sign-off and proof,
+# the floorplan checks of the derivative and the stepping, and the stepping's
+# proof against 1.1. It leaves out the GDS, the views and the whole sign-off
+# runs. Steps joined by + run side by side, the function checks at 4 threads
+# each.
 ci:
-	$(MAKE) --no-print-directory kit grade-design eco1-tree
-	SIGNOFF_THREADS=4 $(PYTHON) scripts/run_steps.py ci-function+eco1-function+grade-function+compact-function \
-	    ci-flow+grade-eco+compact-eco ci-route grade-check-route compact-check-route compact-check-floorplan \
-	    early+grade-early+compact-early equivalence+grade-equivalence+compact-equivalence \
-	    ci-checks eco1 eco1-check-route eco1-equivalence
+	$(MAKE) --no-print-directory kit grade-design eco1-tree lowpower-tree
+	SIGNOFF_THREADS=4 $(PYTHON) scripts/run_steps.py \
+	    ci-function+eco1-function+grade-function+compact-function+lowpower-function \
+	    ci-flow+grade-eco+compact-eco+lowpower-eco ci-route grade-check-route compact-check-route \
+	    lowpower-check-route compact-check-floorplan lowpower-check-floorplan \
+	    early+grade-early+compact-early+lowpower-early \
+	    equivalence+grade-equivalence+compact-equivalence+lowpower-equivalence \
+	    ci-checks+lowpower-proof-release+lowpower-proof-release-selftest eco1 eco1-check-route eco1-equivalence
 
-# The whole sign-off runs of 1.0, ECO 1, the grade and the derivative, after
-# the project's own checks of each final layout. Every step runs, and the count of failed steps ends the
-# target.
+# The whole sign-off runs of 1.0, ECO 1, the grade, the derivative and the
+# stepping, after the project's own checks of each final layout. Every step
+# runs, and the count of failed steps ends the target.
 signoff: clean
 	$(MAKE) final views
 	$(MAKE) eco1-final eco1-views
 	$(MAKE) grade-final grade-views
 	$(MAKE) compact-final compact-views
+	$(MAKE) lowpower-final lowpower-views
 	$(PYTHON) scripts/layout_picture.py --def $(FLOW)/final/$(TOP).def --out $(BUILD)/layout.png
 	$(PYTHON) scripts/layout_picture.py --def $(ECO1)/final/$(TOP).def --out $(ECO1)/layout.png
 	$(PYTHON) scripts/layout_picture.py --def $(GRADE)/final/$(TOP).def --out $(GRADE)/layout.png
 	$(PYTHON) scripts/layout_picture.py --def $(COMPACT)/final/$(TOP).def --out $(COMPACT)/layout.png
+	$(PYTHON) scripts/layout_picture.py --def $(LOWPOWER)/final/$(TOP).def --out $(LOWPOWER)/layout.png
 	$(PYTHON) scripts/run_steps.py check-floorplan check-withdrawn check-route check-vt check-scan \
 	    check-clocks check-views check-xcheck-netlist check-selftest check-selftest-layout \
 	    check-selftest-views signoff-run \
@@ -258,7 +265,10 @@ signoff: clean
 	    grade-check-clocks grade-check-views grade-check-xcheck-netlist grade-check-selftest-views \
 	    grade-check-selftest-clock-reference grade-signoff-run \
 	    compact-check-floorplan compact-check-withdrawn compact-check-route compact-check-vt compact-check-scan \
-	    compact-check-clocks compact-check-views compact-check-xcheck-netlist compact-signoff-run
+	    compact-check-clocks compact-check-views compact-check-xcheck-netlist compact-signoff-run \
+	    lowpower-check-floorplan lowpower-check-withdrawn lowpower-check-route lowpower-check-vt \
+	    lowpower-check-scan lowpower-check-clocks lowpower-check-views lowpower-check-xcheck-netlist \
+	    lowpower-equivalence lowpower-proof-release lowpower-signoff-run
 
 .PHONY: signoff-run
 signoff-run:
