@@ -284,7 +284,9 @@ proc spare_insert_fabric {} {
         set sum_y 0.0
         foreach site $region_sites {
             set prefix spare_${region}_$index
-            set tie_net [spare_net ${prefix}_tie]
+            # The tie's net is not named after the tie, since Yosys, which reads
+            # the netlist at sign-off, refuses a net and a cell of one name.
+            set tie_net [spare_net ${prefix}_low]
             set insts {}
             dict for {kind cell} $::spare_cells {
                 set master [spare_master $cell]
