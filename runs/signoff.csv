@@ -67,3 +67,20 @@ lieksa_iqd_eco1,setup_slack_ns,0.009403
 lieksa_iqd_eco1,synth_cells,65879
 lieksa_iqd_eco1,timed_endpoints,59508
 lieksa_iqd_eco1,wire_length_um,652371
+lieksa_iqd_lowpower,bench_cycles,98982
+lieksa_iqd_lowpower,bench_groups_per_kcycle,1000
+lieksa_iqd_lowpower,bench_tile_update_cycles,8
+lieksa_iqd_lowpower,bench_window_end_ns,64588
+lieksa_iqd_lowpower,bench_window_start_ns,6097
+lieksa_iqd_lowpower,cell_area_um2,11782.8
+lieksa_iqd_lowpower,core_area_um2,66318.3
+lieksa_iqd_lowpower,die_area_um2,68607.7
+lieksa_iqd_lowpower,excepted_endpoints,0
+lieksa_iqd_lowpower,exceptions,2
+lieksa_iqd_lowpower,hold_slack_ns,0.006903
+lieksa_iqd_lowpower,period_ns,0.714
+lieksa_iqd_lowpower,power_mw,117.099
+lieksa_iqd_lowpower,setup_slack_ns,0.019727
+lieksa_iqd_lowpower,synth_cells,66063
+lieksa_iqd_lowpower,timed_endpoints,59838
+lieksa_iqd_lowpower,wire_length_um,643489
