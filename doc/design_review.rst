@@ -244,3 +244,49 @@ release 1.2.
      - The fallback is a redrawn column plan (column order, pin sides, channel widths, what each strip holds).
      - the project's floorplan check on the derivative
      - not needed: the first column plan routed; one redrawn channel plan (C1 to C3 without rows) was tried and lost 324 ps at placement (record of the derivative)
+
+
+5 Review of stepping B
+======================
+
+The plan of stepping B was read against the requirements, the built
+design's documents, RTL and run records, and the SRAM and cell Liberty
+views, and the stepping's power, clock, scan and proof cases were worked
+through them. Four faults were found, each checked against the sources
+before the plan was changed. The stepping's runs are numbered on from those
+of release 1.3.
+
+.. list-table:: Findings of the stepping's review
+   :header-rows: 1
+   :widths: 5 27 7 25 16 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - B1
+     - About 100 to 130 spare scan flops with a tied clock pin are unclocked registers, which the timer reports in every mode and sign-off's ``constrained`` check fails, and the chain stitching stops on a flop with no clock.
+     - serious
+     - Each region's spare flops are clocked from a clock gate of their own whose functional enable is the core reset and whose test enable is ``scan_en``, have their data input tied, and are stitched into the nearest core chain. The chain lengths are published.
+     - sign-off's ``constrained`` and ``clocks`` on the stepping, the project's shift simulation through every chain, the floorplan check's spare count by region
+     - 114 spare flops on 30 region gates, stitched into chains 0 to 14 (3 to 11 each); ``constrained`` 19 of 19 and ``clocks`` 16 of 16 passed (run 33); the shift simulation passes through all 16 chains; the floorplan check counts 114 clusters in 30 regions and fails on each of its planted spare faults
+   * - B2
+     - A leaner tree came in 10.5 ps late at SS and 25.7 ps late at FF in the grade's trials, and cells ahead of the first branch scale by about 0.6 from SS to FF, so no delay at the root matches both corners. A changed tree also broke the port-register skew limit once.
+     - serious
+     - The tree is not a power lever. 1.1's tree settings are kept, and a changed tree is taken only if trial layouts show both corners within 5 ps of 1.1's before any trim.
+     - the project's clock report at SS and FF against 1.1's, and sign-off's ``clocks`` port skew
+     - 1.1's tree settings kept, no changed tree tried; ``clk`` 322.3 and 200.8 ps, ``axi_clk`` 345.6 and 219.3 ps at SS and FF against 322.2, 203.1, 341.7 and 217.3 (run 33); port skew passes
+   * - B3
+     - 4.1 mW of the thumbnail and history macros' 6.1 mW is leakage, and each is clocked in about 1.6% of the cycles, so a gate per camera pair saves about 0.9 mW, not 1.5, and the budget had no margin.
+     - minor
+     - Each lever is budgeted (5.7, 0.9, 1.2 from clustering and the partial-sum registers, 0.3 from hold buffers, less 0.1 for the new gates, 8.0 mW in all), and the register gating is part of the budget.
+     - the stepping's power report by unit and kind before and after each lever, in its run record, and sign-off's ``goals`` on ``power_mw``
+     - 117.10 mW against 125.48 mW, ``goals`` passes (run 33); measured against 1.1 by kind: line-store SRAM clock pins 5.65 mW, thumbnail and history clock pins 0.94, clustering registers 0.93, partial-sum registers 0.41, hold buffers 0.56, new gates -0.05 (record of the stepping, Section 6)
+   * - B4
+     - The 40 clock inputs of the line-store, thumbnail and history macros really differ from 1.1's, since 1.1 clocks some of them with chip enable low, so an equivalence of the two RTLs ends in counterexamples.
+     - minor
+     - Against 1.1 the stepping proves every register and output equal and, for each macro, unchanged chip enable, write enable, address and write data and a new clock enable that implies the old one and is on whenever chip enable is high. An edge with chip enable low leaves the macro unchanged.
+     - ``make lowpower-proof-release`` and its self-test, the locked bench on the patched RTL and on the final netlist
+     - the proof passes (13,233 register bits, 124 outputs, 43 macros; 40 clock enables narrowed, 3 unchanged); the self-test fails on a wrong gate enable, a gated register that does not hold, an unpaired box probe and a macro model that reads with chip enable low; bench 16 of 16 and gate simulation on both netlists (run 33)

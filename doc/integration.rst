@@ -17,7 +17,9 @@ and two clocks from one root. It is placed beside the ISP's luma output. Its
 outline was frozen at RTL freeze and is given below, with the origin at the
 lower left corner of the die. Sections 1 to 6 describe the block of releases
 1.0 to 1.2. The compact derivative of release 1.3 differs in its outline,
-pin positions, supply pins and insertion, which Section 7.6 gives.
+pin positions, supply pins and insertion, which Section 7.6 gives. Stepping
+B keeps the outline, pins and supply pins of 1.1, and Section 7.7 gives
+what it changes.
 
 ============== =====================================================
 Item           Value
@@ -493,6 +495,57 @@ Clock       compact at SS    compact at FF    1.1 at SS        1.1 at FF
 A chip that integrated 1.1 takes the derivative's GDS, LEF, Liberty,
 netlist, SPEF and constraints together, places it in its own smaller slot
 with the bumps above, and balances its tree to the figures above.
+
+7.7 Stepping B
+--------------
+
+Stepping B is a new layout of release 1.1 with less power on the same
+workload and a fabric of spare cells for later metal-only changes. It drops
+into the slot of 1.1: its function, latencies, ports, pin shapes, pin order,
+outline, supply pins (the M9 straps of 1.1), port budgets, clocks, modes and
+constraints are those of 1.1. Its grid is 1.1's, so the bump plan of
+Section 5.2 feeds it unchanged. ``make lowpower-views`` writes its views
+into ``build/lowpower/views``, with the files of Section 7.1 and the list of
+spare cells, ``lieksa_iqd.spares.txt``.
+
+Both trees are built to the insertion of 1.1 at SS and FF. The figures below
+are the project's clock report on the final layout (layout run 33), beside
+1.1's.
+
+=========== ================ ================ ================ ================
+Clock       stepping at SS   stepping at FF   1.1 at SS        1.1 at FF
+=========== ================ ================ ================ ================
+``clk``     322.3 ps         200.8 ps         322.2 ps         203.1 ps
+``axi_clk`` 345.6 ps         219.3 ps         341.7 ps         217.3 ps
+=========== ================ ================ ================ ================
+
+The stepping draws 117.1 mW on the workload at TT (1.1: 125.5 mW), with
+each SRAM taken at 1.5 mW above its Liberty power. The static drop is
+1.35% on VSS and 1.39% on VDD (1.1: 1.78% and 1.33%). Its scan chains keep
+their ports and clocks, and their lengths are those of the block
+specification, Section 12.4, with the spare flops included.
+
+The spare list gives one line for each spare cell: instance, cell, place in
+um from the die's origin, and floorplan region. A cluster holds a tie-low
+cell and a ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AOI21x1`` and
+``SDFHx1``, and its name ``spare_<region>_<n>_<kind>`` gives its region and
+index. A metal-only change takes a spare gate in these steps.
+
+1. Choose the nearest cluster with the cell needed, from the spare list.
+2. Disconnect the inputs that the change needs from the cluster's tie net
+   (``spare_<region>_<n>_low``) and connect them to the live nets, and
+   connect the output to its loads. Inputs that the change does not use stay
+   tied.
+3. For a spare flop, connect ``D`` to its new data net and move ``CLK`` from
+   the region's spare clock gate to a leaf net of the clock tree nearby.
+   Its ``SI``, ``SE`` and ``QN`` stay in its chain, so the chain still shifts
+   through it.
+4. Route the changed nets again incrementally on the final database, extract,
+   and time both modes at SS and FF, then write new GDS, netlist, SPEF and
+   timing models.
+
+A chip that integrated 1.1 takes the stepping's GDS, LEF, Liberty, netlist,
+SPEF and constraints together. Its tree and its floorplan need no change.
 
 8 Kit set-up
 ============

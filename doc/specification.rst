@@ -782,6 +782,10 @@ grade's grid the first layout dropped 2.11% on VSS and 2.08% on VDD. The
 final layout drops 1.87% on VSS and 1.48% on VDD, at a gated clock's root
 buffer in the filter region and at the tree's second level in C0.
 
+Stepping B keeps the grid of 1.1 and draws 117.1 mW on the same workload
+(layout run 33). Its worst drop is 1.35% on VSS and 1.39% on VDD, against
+1.1's 1.78% and 1.33%.
+
 Each SRAM is taken at 1.5 mW while it is accessed. The Liberty view gives
 1.345 pJ for each rising and each falling clock edge at the macro's clock
 pin, so a macro that is clocked in every cycle at 1.4 GHz draws
@@ -800,6 +804,121 @@ synchronous reset. Sixteen chains are stitched by placement, from
 ``scan_in`` on the west edge to ``scan_out`` on the east edge, and no chain
 mixes the two clock domains. In shift mode both clock ports run at 100 MHz
 from the tester, and ``scan_en`` opens every clock gate.
+
+Stepping B stitches its chains after the timing-driven placement and orders
+each band one clock branch at a time, a branch being the net at the flops'
+clock pins, with the branches from west to east by their mean place. Flops
+on one branch share a subtree, so a chain crosses between branches 400
+times instead of at nearly every flop, and the hold repair of shift mode
+adds 491 buffers where 1.1 has 6,358. The spare flops of Section 12.6 are
+stitched in with the others, and no chain starts or ends on one. The
+chain lengths of the stepping are these.
+
+=============================================== =========== ===============
+Chains                                          Clock       Flops
+=============================================== =========== ===============
+0 and 7                                         ``clk``     867 each
+1 to 6 and 8 to 14                              ``clk``     868 each
+15                                              ``axi_clk`` 291
+=============================================== =========== ===============
+
+The chains hold 13,309 flops, the 13,195 registers and 114 spare flops.
+
+12.5 Clock gating of stepping B
+-------------------------------
+
+Stepping B clocks each SRAM only in the cycles in which its chip enable is
+high or its domain is in reset, and clocks the registers of clustering and
+of the tile accumulator's partial sums only in the cycles in which they can
+load. Each line-store macro has its own gate, enabled by its chip enable, so
+an access clocks the four macros that are read and the one that is written
+and leaves the other three unclocked. The thumbnail and history macros have
+one gate for each camera's pair. In clustering every register but the state
+and ``word_valid`` is clocked outside ``IDLE`` and on a row or frame marker,
+and the registers that collect the next row's tiles only when a tile
+arrives. Each of the two partial-sum sets, and each set of low-gradient
+squares, is clocked only when it is taken or cleared while the pipeline
+gate is open. The gates follow the rules of Section 12.1. Every register of
+the stepping holds the same value as in release 1.1 in every cycle, and each
+macro sees the same chip enable, write enable, address and write data.
+
+A clock edge on which a macro's chip enable is low leaves the macro's
+contents and its read data unchanged, so removing such edges changes no
+result. The gates are listed below with the saving estimated from the
+per-instance power of 1.1's final layout, the clock-pin power behind each
+gate times the share of cycles in which it is closed.
+
+.. list-table:: Clock gates of stepping B
+   :header-rows: 1
+   :widths: 30 22 36 12
+
+   * - Gate and count
+     - Behind the gate
+     - Enable
+     - Saving (mW)
+   * - ``u_line_store.g_bank[i].u_macro_gate``, 8
+     - one line-store macro each
+     - ``write_here | read_here | ~rst_n``
+     - 5.69
+   * - ``u_classifier.g_camera[c].u_thumb_gate``, 8
+     - thumbnail macros 2c and 2c+1
+     - ``!rst_n || camera_enable[c]``
+     - 0.47
+   * - ``u_classifier.g_camera[c].u_hist_gate``, 8
+     - history macros 2c and 2c+1
+     - ``!rst_n || camera_enable[c]``
+     - 0.47
+   * - ``u_cluster.u_busy_gate``
+     - 505 registers
+     - ``!rst_n || state != IDLE || marker``
+     - 0.83
+   * - ``u_cluster.u_incoming_gate``
+     - ``incoming``, 64 registers
+     - ``!rst_n || (tile_valid && !tile_abort)``
+     - 0.10
+   * - ``u_tile_accum.g_set[p].u_gate``, 2
+     - partial-sum set p, 260 registers each
+     - ``!rst_n | (pipe_enable & (take_any[p] | set_clear[p]))``
+     - 0.42
+   * - ``u_tile_accum.g_square[p].u_gate``, 2
+     - ``set_qlg[p]``
+     - ``!rst_n | (pipe_enable & (square_any[p] | square_clear[p]))``
+     - 0.04
+   * - total
+     -  
+     -  
+     - 8.0
+
+The SRAM gates are hung on nets of the tree that lie ahead of every register
+clock gate, at most two gates on a net, so that no macro clock passes through
+a register group's gate. Sign-off's power check of the stepping's layout
+gives its figures by unit and kind in the run record.
+
+12.6 Spare cells of stepping B
+------------------------------
+
+Stepping B carries 114 clusters of spare cells for later metal-only
+changes, 798 cells or 1% of the placed cells. Each cluster holds a tie-low
+cell, a two-input NAND (``NAND2x1``) and NOR (``NOR2x1``), an inverter
+(``INVx1``), a buffer (``BUFx2``), an AND-OR-invert (``AOI21x1``) and a scan
+flop (``SDFHx1``), all of the LVT library. Every logic input is tied low at
+the cluster and every output is open. The clusters are placed after the
+timing-driven placement, first one within 18 um (x plus y) of every register
+of the classifier, clustering, report queue and register block, then
+spread over the other regions toward 1% of the cells. The worst of those
+registers lies 15.8 um from its nearest cluster, and the place stage stops
+if one lies farther than 25 um. The logic cells and ties are marked so that
+no later step resizes, moves or removes them.
+
+Each region's spare flops are clocked from a clock gate of their own
+(``ICGx1``) on ``clk``, whose functional enable is the core reset (the
+inverted output of ``core_rst_n``) and whose test enable is ``scan_en``.
+The flops load their tied data input during reset and hold it after, and
+they are stitched into the nearest core chain, so the shift simulation
+passes through them. The flops and their gates are left free for the tree
+builder and held from the end of the tree's repair on. The instances are
+named ``spare_<region>_<n>_<kind>``. The floorplan check counts them by
+region and holds each cluster to its cells, ties and open outputs.
 
 13 Verification
 ===============
