@@ -68,6 +68,9 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 28                                 final       39.6       0.0         6.8         0         0      12,408
 29   run 28, whole sign-off        final       39.6       0.0         6.8         0         0      12,109
 30   release 1.3, clean checkout   final       39.6       0.0         6.8         0         0      12,109
+31   stepping B on 1.3's scripts   final       35.0       0.0         5.8         0         0      12,654
+32   spares, chains by branch      final       47.2       0.0         6.4         0         0      12,093
+33   run 32, tie nets renamed      final       47.2       0.0         6.4         0         0      11,783
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -112,6 +115,14 @@ SIGNOFF PASS (its area figure is sign-off's, without fill and taps). Run
 30 is the release run of 1.3: ``make signoff`` with the release bars on a
 clean checkout rebuilt the layouts of runs 17, 18, 23 and 28 byte for byte
 and gave SIGNOFF PASS for the four configurations.
+Runs 31 to 33 are stepping B, the 1.1 sources with a power patch, in the
+slot of 1.1 (record ``lowpower.rst``). Run 31 is a trial of the patched
+netlist on the scripts of 1.3, outside make, which drew 117.85 mW; run 32
+adds the spare cells, the chains ordered by clock branch and the trim to
+1.1's insertion, and its whole sign-off run stopped on a net named like a
+cell; run 33 renames the spare tie nets, and its whole sign-off run with
+``--record`` gave SIGNOFF PASS at 117.10 mW (its area figure is
+sign-off's). Cell area of runs 31 and 32 is the flow's, with the taps.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -150,4 +161,5 @@ Record                          Subject
 ``release_1_2.rst``             release run of 1.2 (run 25)
 ``compact.rst``                 the compact derivative of 1.1 (runs 26 to 29)
 ``release_1_3.rst``             release run of 1.3 (run 30)
+``lowpower.rst``                stepping B of the 1.4 GHz block (runs 31 to 33)
 ==============================  ====================================================
