@@ -71,6 +71,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 31   stepping B on 1.3's scripts   final       35.0       0.0         5.8         0         0      12,654
 32   spares, chains by branch      final       47.2       0.0         6.4         0         0      12,093
 33   run 32, tie nets renamed      final       47.2       0.0         6.4         0         0      11,783
+34   run 33, release bars          final       47.2       0.0         6.4         0         0      11,783
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -122,7 +123,9 @@ adds the spare cells, the chains ordered by clock branch and the trim to
 1.1's insertion, and its whole sign-off run stopped on a net named like a
 cell; run 33 renames the spare tie nets, and its whole sign-off run with
 ``--record`` gave SIGNOFF PASS at 117.10 mW (its area figure is
-sign-off's). Cell area of runs 31 and 32 is the flow's, with the taps.
+sign-off's); run 34 signed off the same layout with the release bars in
+the working build. Cell area of runs 31 and 32 is the flow's, with the
+taps.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -161,5 +164,5 @@ Record                          Subject
 ``release_1_2.rst``             release run of 1.2 (run 25)
 ``compact.rst``                 the compact derivative of 1.1 (runs 26 to 29)
 ``release_1_3.rst``             release run of 1.3 (run 30)
-``lowpower.rst``                stepping B of the 1.4 GHz block (runs 31 to 33)
+``lowpower.rst``                stepping B of the 1.4 GHz block (runs 31 to 34)
 ==============================  ====================================================

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. lowpower.rst     stepping B of the 1.4 GHz block (runs 31 to 33)
+.. lowpower.rst     stepping B of the 1.4 GHz block (runs 31 to 34)
 .. ============================================================================
 
-==============================================================
-Run record: stepping B of the 1.4 GHz block (runs 31 to 33)
-==============================================================
+===============================================================
+Run record: stepping B of the 1.4 GHz block (runs 31 to 34)
+===============================================================
 
 1 The stepping
 ==============
@@ -114,7 +114,11 @@ without parasitics. The run was stopped there; its timing, clock, LVS and
 bench checks had passed. Run 33 names the tie nets
 ``spare_<region>_<n>_low`` and gives the same flow figures, and its whole
 sign-off run (``--record``) gave SIGNOFF PASS lieksa_iqd_lowpower:
-29 passed. Its figures are in ``runs/signoff.csv``.
+29 passed. Its figures are in ``runs/signoff.csv``. Run 34 is a whole
+sign-off run of the same layout with the release bars, in the working
+build: SIGNOFF PASS lieksa_iqd_lowpower: 30 passed, with the record check
+finding its 19 figures. It is not the release run, which starts from a
+clean checkout.
 
 6 The levers, measured
 ======================
@@ -293,5 +297,5 @@ drop VSS / VDD (%)           1.78 / 1.33      1.35 / 1.39
   repaired. None occurred.
 - Four SRAM gates lead by 42 to 51 ps at the tree stage, below the 60 ps
   aim. Hold into every macro is met.
-- The release run of the stepping, from a clean checkout with the release
-  bars, has not been made.
+- The release run of 1.4, from a clean checkout with the release bars and
+  all five configurations, has not been made.

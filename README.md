@@ -1,4 +1,4 @@
-# LIEKSA-IQD release 1.3
+# LIEKSA-IQD release 1.3, and stepping B for release 1.4
 
 LIEKSA-IQD is the image-quality self-diagnosis block of an automotive camera
 processor. It watches the ISP's luma stream of eight cameras for lens
@@ -9,7 +9,26 @@ pixels per cycle and is implemented flat on ASAP7 with 43 SRAM macros, 40 of
 256x64 and 3 of 64x256. The withdrawn 256x128 shape is used nowhere. Release
 1.3 holds three implementations of the same block: release 1.1 at 1.4 GHz,
 its 1.5 GHz grade in the same slot (release 1.2), and its compact derivative
-at 1.4 GHz in a die 10% smaller.
+at 1.4 GHz in a die 10% smaller. Stepping B, the next base layout of the
+1.4 GHz block for release 1.4, is built and passes a whole sign-off run,
+and its release run has not been made.
+
+## Stepping B (for release 1.4)
+
+Stepping B is a new layout of the 1.1 function for the slot of 1.1, with
+less power on the same workload and a fabric of spare cells for later
+metal-only changes. A power patch, `eco/lowpower.patch`, applied to a copy
+of the 1.1 sources, gives each line-store macro its own clock gate enabled
+by its chip enable, each camera's pair of thumbnail and history macros its
+own gate, and gates the clustering and partial-sum registers by their own
+load conditions. Every register holds the same value as in 1.1 in every
+cycle, which `make lowpower-proof-release` proves against the 1.1 sources
+together with each macro's unchanged accesses. The layout keeps 1.1's
+ports, pins, outline, grid, constraints and tree settings and is built in
+`build/lowpower`. It carries 114 spare clusters (1% of the cells), and its
+scan chains are ordered by clock branch, which took the hold buffers from
+9,068 to 3,656. It draws 117.1 mW on the workload (1.1: 125.5 mW, goal at
+most 119.0 mW). Record: [runs/lowpower.rst](runs/lowpower.rst).
 
 ## Release 1.3
 
@@ -42,9 +61,10 @@ The picture shows the placed cells of the derivative's final layout (layout
 run 28, signed off in run 29) by unit (blue pixel datapath, green tile
 accumulators, orange classifier, magenta clustering, purple report queue,
 yellow shadow sets, red register block, grey cells without a unit name) and
-the SRAM columns in grey. The layouts of 1.1 and of the grade are in
-[runs/layout.png](runs/layout.png) and
-[runs/layout_1g5.png](runs/layout_1g5.png). All are drawn by
+the SRAM columns in grey. The layouts of 1.1, of the grade and of stepping
+B (run 33) are in [runs/layout.png](runs/layout.png),
+[runs/layout_1g5.png](runs/layout_1g5.png) and
+[runs/layout_lowpower.png](runs/layout_lowpower.png). All are drawn by
 `scripts/layout_picture.py` from the final DEF.
 
 ## Targets and results
@@ -132,6 +152,36 @@ their timing, power and drop figures are estimates.
 | Coverage, mutants | as 1.1 | 100% and 100%; 28 of 30, 17 of 20 |
 | Cells | about 84,000 placed | 80,223 placed, 65,879 synthesized; wire 672 mm (1.1: 652 mm) |
 
+### Stepping B (not yet released)
+
+The stepping's figures come from layout run 33, its build by make in the
+working build at commit `a35b8c0`, and the whole sign-off run of that
+layout with `--record` (configuration `signoff/lieksa_iqd_lowpower.toml`,
+`SIGNOFF PASS lieksa_iqd_lowpower: 29 passed`). A second whole run of the
+same layout with the release bars gave `SIGNOFF PASS lieksa_iqd_lowpower:
+30 passed` (run 34, record check 19 of 19), in the working build and not
+from a clean checkout. Record: [runs/lowpower.rst](runs/lowpower.rst).
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +19.7 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +6.9 ps (FF), +21.4 ps (SS), in both modes |
+| AXI4-Lite clock, 1,428 ps, `clk` divided by two | synchronous | timed with `clk` as related clocks; crossings check passes |
+| Uncertainty, port budgets, modes | as 1.1 | worst port group +51.5 ps setup (`rpt_ready`); port skew 16.2 ps; shift setup +7.45 ns; no exception |
+| Function and latencies | those of 1.1, tile update 8 cycles | the 12 bench runs of 1.1 pass on the patched RTL and, in gate simulation, on both netlists; tile update 8 cycles, 1,000 groups per 1,000 cycles |
+| Proofs | final netlist equal to the patched RTL; patched RTL against 1.1 | sign-off's `equiv` and `rtl` pass; `make lowpower-proof-release` passes (13,233 register bits, 124 outputs, 43 macros with unchanged accesses and sound clock enables) |
+| Power | at most 119.0 mW on the workload at TT (1.1: 125.48 mW) | 117.10 mW, sign-off's `goals` pass |
+| Slot | ports, pins, pin order, outline and M9 straps of 1.1 | sign-off's `frozen` against 1.1's final DEF passes; the view check finds the LEF's signal and supply pins equal to 1.1's |
+| Clock insertion | within 5 ps of 1.1's at SS and FF | 322.3 / 345.6 ps at SS and 200.8 / 219.3 ps at FF (`clk` / `axi_clk`), 1.1 322.2 / 341.7 and 203.1 / 217.3 |
+| Full scan and clock gating | every register a scan flop | 13,309 scan flops (114 spares) in 16 chains, shift simulation passes; 114 clock gates and 30 spare gates |
+| Spare cells | about 1% of the cells, near the control logic | 114 clusters of 7 cells in 30 regions, every control register within 15.8 um of one |
+| SLVT share | at most 35% of cells | 12.8% |
+| Metal | signals M1 to M7, grid on M8 and M9 | routing check passes; grid of 1.1 |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.35% on VSS, 1.39% on VDD (1.1: 1.78% and 1.33%) |
+| DRC, LVS | clean | LVS passes; DRC 0 markers; gate simulation 24 of 24 |
+| Coverage, mutants | as 1.1 | 100% of lines, 99.8% of branches; 27 of 30, 17 of 20 |
+| Cells | about 84,000 placed | 75,308 placed, 66,063 synthesized; hold buffers 3,656 (1.1: 9,068); wire 643 mm (1.1: 652 mm) |
+
 Two results are measured besides sign-off. The project's withdrawn-shape
 check found no view or instance of `fakeram_256x128` in the kit set-up, the
 synthesized netlist, the routed and final DEF or the GDS. The testbench's
@@ -150,7 +200,11 @@ the compact derivative, `SIGNOFF PASS lieksa_iqd_1g5: 30 passed` for the
 its recorded figures (19 of 19), the derivative's from run 29. CI (`.ci/run`
 on a clean clone with an empty home folder) passed with 12 passed, 0 failed
 in 19 minutes on commit `ed35811`, whose CI inputs equal those of the
-release commit `ba21ae5`.
+release commit `ba21ae5`. With stepping B added, CI passed with 14 passed,
+0 failed in 27 minutes on commit `66ff2be`; its stepping flow gave the same
+routed DEF as the working build. The later commits change documents, run
+records and this README, and sign-off's `lock` and `design` checks pass on
+them for all five configurations.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
@@ -159,8 +213,18 @@ the timing-repair stage, GDS and views; the view check; the project's
 checks; CI; functional ECO 1; the release runs of 1.0, 1.1 and 1.2; the
 1.5 GHz grade, its drop-in checks and its clock trees at 1.1's insertion;
 the compact derivative, its floorplan by region, grid, pins and checks;
-the release run of 1.3.
+the release run of 1.3; stepping B's power patch, proofs, spare cells,
+chain order, layout and whole sign-off run.
 `tb/pending` lists no open item.
+
+Open: the release run of 1.4, `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout, which builds and signs off all five configurations. Until
+it has passed, stepping B is **not released**. Its whole sign-off run in
+the working build gave `SIGNOFF PASS lieksa_iqd_lowpower: 29 passed`
+(layout run 33) and, with the release bars, `30 passed` (run 34), and the
+project's checks of its final layout passed (7 passed, 0 failed). The layouts of 1.0, 1.1, the grade and the derivative
+were rebuilt with the stepping's scripts and gave their release DEFs byte
+for byte (md5 `ee2e5cad`, `04faa51c`, `d86c9c2e`, `fd11f1be`).
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
 core of 315.306 x 210.330 um (die 319.626 x 214.650 um). The RTL in `rtl/`
@@ -178,7 +242,10 @@ grade-views` in `build/grade` and signed off with `make grade-signoff-run`
 compact-final compact-views` in `build/compact` and signed off with `make
 compact-signoff-run` (`signoff/lieksa_iqd_compact.toml`). Commits
 `1724266`, `d2d3340`, `1d06cfc` and `ba21ae5` are the release commits of
-1.0, 1.1, 1.2 and 1.3.
+1.0, 1.1, 1.2 and 1.3. Stepping B is built by `make lowpower-final
+lowpower-views` in `build/lowpower` and signed off with `make
+lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
+1.1 sources after `eco/lowpower.patch`.
 
 ## Known weaknesses
 
@@ -234,16 +301,37 @@ compact-signoff-run` (`signoff/lieksa_iqd_compact.toml`). Commits
 - The derivative's netlist is the synthesis of the 1.1 sources that ECO 1's
   proofs use, not a synthesis run of its own; the two would be the same
   run.
+- Stepping B adds a sixth mutant survivor, camera 1's history gate enable
+  stuck at 1, which only adds macro clock edges with chip enable low, so
+  no port shows it; the proof against 1.1 refuses it. One branch of
+  clustering's gated block (the else arm of `if (marker)`) cannot be
+  reached, since its gate is closed in `IDLE` without a marker, so branch
+  coverage is 99.8%.
+- In stepping B four SRAM gates lead the register mean by 42 to 51 ps at
+  the tree stage, below the 60 ps aim, and its line-store write data and
+  accumulator registers took more functional hold buffers (3,152 against
+  2,419 in 1.1). Hold into every macro is met.
+- The stepping's spare flops and their gates are held from the end of the
+  tree's repair, so a hold miss on a spare's scan link after routing could
+  not be repaired; none occurred.
+- The flow's search that hangs the SRAM gates on the tree in 1.0 to 1.3 can
+  pick a net behind a register clock gate on another netlist; the stepping
+  uses its own search, which takes only nets ahead of every register gate.
+  The layouts of 1.0 to 1.3 keep the old search, and were not checked for
+  such a hang on their own (their gate simulations and proofs pass).
+- Sign-off's power figure leaves out the energy of the SRAMs' address and
+  data pins (3.5 mW at the workload's activity).
 
 ## Handed over
 
 | Item | Where |
 |---|---|
+| Stepping B (not yet released): the same views and the list of spare cells | `make lowpower-views`, in `build/lowpower/views` |
 | The compact derivative: GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints | `make compact-views`, in `build/compact/views` |
 | The 1.5 GHz grade: the same views | `make grade-views`, in `build/grade/views` |
 | The 1.4 GHz grade, release 1.1: the same views | `make eco1-views`, in `build/eco1/views` |
 | The same views of release 1.0 | `make views`, in `build/flow/views` |
-| The constraints by mode | `constraints/lieksa_iqd_func.sdc` (1.0 and 1.1), `constraints/lieksa_iqd_1g5_func.sdc` (the grade), `constraints/lieksa_iqd_shift.sdc` (all); each views folder holds them resolved for its layout as `lieksa_iqd_func.sdc` and `lieksa_iqd_shift.sdc` |
+| The constraints by mode | `constraints/lieksa_iqd_func.sdc` (1.0, 1.1, the derivative and the stepping), `constraints/lieksa_iqd_1g5_func.sdc` (the grade), `constraints/lieksa_iqd_shift.sdc` (all); each views folder holds them resolved for its layout as `lieksa_iqd_func.sdc` and `lieksa_iqd_shift.sdc` |
 | The kit set-up script | `scripts/kit_setup.sh` |
 | The memory map of the rebanked arrays | [doc/memory_map.rst](doc/memory_map.rst) |
 | Notes for integration | [doc/integration.rst](doc/integration.rst) |
@@ -252,8 +340,9 @@ The views of 1.1 and of the 1.5 GHz grade have the pins, supply pins and
 outline of 1.0's. The compact derivative has its own outline, pin
 positions, supply pins and insertion, with 1.1's ports in 1.1's order. The
 integration notes give the view check of 1.1 in Section 7.4, the grade's
-clocks, insertion and grid in Section 7.5, and the derivative's outline,
-pins, supply pins, bump plan and insertion in Section 7.6.
+clocks, insertion and grid in Section 7.5, the derivative's outline,
+pins, supply pins, bump plan and insertion in Section 7.6, and stepping B's
+insertion, power, drop, spare list and metal-only changes in Section 7.7.
 
 ## Building and testing
 
@@ -262,36 +351,41 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks on release 1.0 (lock,
-design, bench, coverage, mutants), on the patched copy of 1.1 and on the
-1.5 GHz grade at its clock (the same), and on the compact derivative's
-configuration (lock, design, bench), side by side. It builds the kit
-set-up, synthesis and the layouts of 1.0, of the grade and of the
-derivative at full size through detailed routing and the ECO stage, side by
-side, holds their routed figures to zero or to `tb/pending`, runs the
-derivative's floorplan and scan check, the early sign-off on the three
-placed designs, proves the three last routed netlists equal to the RTL, and
-runs the project's floorplan, withdrawn-shape, four-state and self-test
-checks. It then runs the 1.0 final stage and the ECO 1 stage on it, holds
-the ECO's routed figures to zero, and proves the ECO netlist equal to the
-patched RTL. It ends with a line `N passed, M failed`, in about 19
-minutes. CI leaves out the
-GDS, the views, the project's checks of the final layouts, the
+design, bench, coverage, mutants), on the patched copy of 1.1, on the
+1.5 GHz grade at its clock and on stepping B's patched RTL (the same), and
+on the compact derivative's configuration (lock, design, bench), side by
+side. It builds the kit set-up, synthesis and the layouts of 1.0, of the
+grade, of the derivative and of the stepping at full size through detailed
+routing and the ECO stage, side by side, holds their routed figures to zero
+or to `tb/pending`, runs the floorplan checks of the derivative and of the
+stepping (its spare cells included), the early sign-off on the four placed
+designs, proves the four last routed netlists equal to their RTL and the
+stepping's RTL against 1.1's (with its self-test), and runs the project's
+floorplan, withdrawn-shape, four-state and self-test checks. It then runs
+the 1.0 final stage and the ECO 1 stage on it, holds the ECO's routed
+figures to zero, and proves the ECO netlist equal to the patched RTL. It
+ends with a line `N passed, M failed`, in about 27 minutes. CI leaves out
+the GDS, the views, the project's checks of the final layouts, the
 derivative's coverage and mutants (those of 1.1 run on the same RTL and
-bench) and the four whole sign-off runs, which `make signoff` runs.
+bench) and the five whole sign-off runs, which `make signoff` runs.
 
 `make signoff` rebuilds everything from a clean tree: the 1.0 layout, GDS
 and views, the ECO and its GDS and views, the grade's layout, GDS and
-views, then the derivative's. It runs the project's checks of each final
+views, then the derivative's and the stepping's. It runs the project's checks of each final
 layout (scan shift through every chain, clock report at SS and FF, view
 check, SLVT share, withdrawn shape, floorplan, routed figures, four-state
 netlist run, self-tests; for the grade also the pin and insertion
 comparison with 1.1) and the whole sign-off run of each configuration
 (`SIGNOFF_ARGS=--release` for the release bars, `SIGNOFF_ARGS=--record` to
 renew `runs/signoff.csv`). `build/` may be a link to a folder elsewhere;
-make rebuilds everything in it from committed files. `make grade-paths` and
-`make compact-paths` table the worst path of each class of the grade and of
-the derivative against 1.1 from the last whole sign-off runs, and `make
-compact-regions` tables the derivative's placed cells by region and unit.
+make rebuilds everything in it from committed files. `make grade-paths`,
+`make compact-paths` and `make lowpower-paths` table the worst path of each
+class of the grade, the derivative and the stepping against 1.1 from the
+last whole sign-off runs, and `make compact-regions` tables the
+derivative's placed cells by region and unit. `scripts/power_table.py`
+tables a sign-off power report by unit and kind against another, and
+`scripts/hold_buffers.py` a layout's hold buffers by mode and endpoint; the
+commands are in their headers.
 
 ## Tools
 
