@@ -257,6 +257,31 @@ axi clk to clk       +206.6         +206.6    +0.0
 everything else      +28.2          +22.8     +5.4
 ===================  =============  ========  ======
 
+The worst hold path of each class at FF is given below, from the same
+command. Every class meets hold in both. The SRAM writes lost 12.6 ps of
+hold margin, at the accumulator macros' write data, and keep 16.8 ps. The
+worst hold path of the stepping, 6.9 ps, ends at a scan input of the
+classifier.
+
+===================  =============  ========  ======
+Class                Stepping (ps)  1.1 (ps)  Change
+===================  =============  ========  ======
+accumulator sums     +30.2          +33.6     -3.4
+fog energy products  +27.2          +35.7     -8.5
+window copies        +20.7          +19.5     +1.2
+sram read            +129.9         +101.5    +28.4
+sram write           +16.8          +29.4     -12.6
+rpt ready queue      +24.1          +31.6     -7.5
+scan in              +15.1          +17.9     -2.8
+axi inputs           +9.2           +8.9      +0.3
+axi outputs          +51.0          +51.7     -0.7
+pixel inputs         +12.8          +18.6     -5.8
+report outputs       +61.3          +60.8     +0.5
+clk to axi clk       +38.7          +43.9     -5.2
+axi clk to clk       +34.0          +22.2     +11.8
+everything else      +6.9           +9.5      -2.6
+===================  =============  ========  ======
+
 11 Figures against 1.1
 ======================
 
