@@ -187,9 +187,25 @@ check-selftest: $(FLOW)/floorplan.def $(FLOW)/place.def
 	    test $$status -eq 1 || { echo "selftest: check_withdrawn gave $$status on a netlist with the shape"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/no_such_netlist.v || status=$$?; \
 	    test $$status -eq 2 || { echo "selftest: check_withdrawn gave $$status on a missing file"; exit 1; }
+	@status=0; $(PYTHON) scripts/macro_clock_paths.py tests/cases/macro_clocks_hung.v || status=$$?; \
+	    test $$status -eq 1 || { echo "selftest: macro_clock_paths gave $$status on a gate hung below another"; exit 1; }
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def \
 	    --selftest tests/cases/floorplan_faults.txt
 	@echo "selftest: every check failed on its bad input"
+
+# Every SRAM macro of each final layout is clocked from clk through exactly one
+# clock gate, its own, and through no register clock gate above it. The tree
+# stage moves the SRAM gates onto tree nets, so this is read from the final
+# netlists of all five layouts.
+.PHONY: check-macro-clocks
+check-macro-clocks:
+	@for layout in $(FLOW) $(ECO1) $(GRADE) $(COMPACT) $(LOWPOWER); do \
+	    mkdir -p $(BUILD)/checks/macro_clocks; \
+	    report=$(BUILD)/checks/macro_clocks/$$(basename $$layout).txt; \
+	    $(PYTHON) scripts/macro_clock_paths.py --macros 43 $$layout/final/$(TOP).v > $$report || \
+	        { tail -3 $$report; echo "check-macro-clocks: FAIL in $$layout"; exit 1; }; \
+	    echo "$$layout: $$(tail -1 $$report)"; \
+	done
 
 early: $(FLOW)/place.def
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(THREADS) --out $(FLOW)/signoff_early --early $(FLOW)/place.def
