@@ -222,8 +222,18 @@ SRAM clock pins lead the mean register arrival by 57.8 ps on average at SS
 hang an SRAM gate below a register clock gate on the stepping's netlist, so
 that the macro's clock would also depend on that group's enable. That search
 is unchanged for the layouts of 1.0 to 1.3, whose gate simulations and
-proofs pass. Whether any of their SRAM gates hangs below a register gate
-was not checked on its own.
+proofs pass. ``make check-macro-clocks`` (``scripts/macro_clock_paths.py``)
+traces the clock pin of each of the 43 macros of a final netlist back to
+``clk`` and counts the clock gates on the way; its self-test fails on a
+netlist whose SRAM gate hangs below a register gate. On the final netlists
+of 1.0, 1.1, the grade, the derivative and the stepping in the working build
+(the DEFs given in Section 1) every macro sits behind exactly one gate, its
+own: in 1.0 to 1.3 the line store's, the accumulator's and the classifier's
+thumbnail and history gates of each column; in the stepping the line
+store's gate of each bank, the accumulator's and the classifier's gates of
+each camera pair. No SRAM gate hangs below a register gate in any of them.
+This check came after the release commit and is not part of
+``make signoff``.
 
 10 Worst paths by class
 =======================

@@ -317,8 +317,12 @@ lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
 - The flow's search that hangs the SRAM gates on the tree in 1.0 to 1.3 can
   pick a net behind a register clock gate on another netlist; the stepping
   uses its own search, which takes only nets ahead of every register gate.
-  The layouts of 1.0 to 1.3 keep the old search, and were not checked for
-  such a hang on their own (their gate simulations and proofs pass).
+  The layouts of 1.0 to 1.3 keep the old search. `make check-macro-clocks`
+  traced every macro clock pin of the five final netlists in the working
+  build back to `clk`: each of the 43 macros sits behind exactly its own
+  gate in all five, none below a register gate. The check came after the
+  release commit and is not part of `make signoff`, so a later netlist is
+  held to it only when it is run.
 - Sign-off's power figure leaves out the energy of the SRAMs' address and
   data pins (3.5 mW at the workload's activity).
 
