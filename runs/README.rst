@@ -72,6 +72,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 32   spares, chains by branch      final       47.2       0.0         6.4         0         0      12,093
 33   run 32, tie nets renamed      final       47.2       0.0         6.4         0         0      11,783
 34   run 33, release bars          final       47.2       0.0         6.4         0         0      11,783
+35   release 1.4, clean checkout   final       47.2       0.0         6.4         0         0      11,783
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -125,7 +126,9 @@ cell; run 33 renames the spare tie nets, and its whole sign-off run with
 ``--record`` gave SIGNOFF PASS at 117.10 mW (its area figure is
 sign-off's); run 34 signed off the same layout with the release bars in
 the working build. Cell area of runs 31 and 32 is the flow's, with the
-taps.
+taps. Run 35 is the release run of 1.4: ``make signoff`` with the release
+bars on a clean checkout rebuilt the layouts of runs 17, 18, 23, 28 and 33
+byte for byte and gave SIGNOFF PASS for the five configurations.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -165,4 +168,5 @@ Record                          Subject
 ``compact.rst``                 the compact derivative of 1.1 (runs 26 to 29)
 ``release_1_3.rst``             release run of 1.3 (run 30)
 ``lowpower.rst``                stepping B of the 1.4 GHz block (runs 31 to 34)
+``release_1_4.rst``             release run of 1.4 (run 35)
 ==============================  ====================================================

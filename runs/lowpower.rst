@@ -118,7 +118,10 @@ sign-off run (``--record``) gave SIGNOFF PASS lieksa_iqd_lowpower:
 sign-off run of the same layout with the release bars, in the working
 build: SIGNOFF PASS lieksa_iqd_lowpower: 30 passed, with the record check
 finding its 19 figures. It is not the release run, which starts from a
-clean checkout.
+clean checkout. The release run of 1.4 (run 35, record ``release_1_4.rst``)
+rebuilt this layout from a clean checkout of commit ``04b28ee``, its routed,
+ECO-stage and final DEFs byte for byte, and gave SIGNOFF PASS
+lieksa_iqd_lowpower: 30 passed with the release bars.
 
 6 The levers, measured
 ======================

@@ -1,4 +1,4 @@
-# LIEKSA-IQD release 1.3, and stepping B for release 1.4
+# LIEKSA-IQD release 1.4
 
 LIEKSA-IQD is the image-quality self-diagnosis block of an automotive camera
 processor. It watches the ISP's luma stream of eight cameras for lens
@@ -7,13 +7,12 @@ every frame, filters the classes over time per camera, and reports up to 16
 affected regions per frame to the safety monitor. It takes one group of four
 pixels per cycle and is implemented flat on ASAP7 with 43 SRAM macros, 40 of
 256x64 and 3 of 64x256. The withdrawn 256x128 shape is used nowhere. Release
-1.3 holds three implementations of the same block: release 1.1 at 1.4 GHz,
-its 1.5 GHz grade in the same slot (release 1.2), and its compact derivative
-at 1.4 GHz in a die 10% smaller. Stepping B, the next base layout of the
-1.4 GHz block for release 1.4, is built and passes a whole sign-off run,
-and its release run has not been made.
+1.4 holds four implementations of the same block: release 1.1 at 1.4 GHz,
+its 1.5 GHz grade in the same slot (release 1.2), its compact derivative at
+1.4 GHz in a die 10% smaller (release 1.3), and stepping B, the next base
+layout of the 1.4 GHz block in the slot of 1.1 (release 1.4).
 
-## Stepping B (for release 1.4)
+## Release 1.4: stepping B
 
 Stepping B is a new layout of the 1.1 function for the slot of 1.1, with
 less power on the same workload and a fabric of spare cells for later
@@ -28,12 +27,13 @@ ports, pins, outline, grid, constraints and tree settings and is built in
 `build/lowpower`. It carries 114 spare clusters (1% of the cells), and its
 scan chains are ordered by clock branch, which took the hold buffers from
 9,068 to 3,656. It draws 117.1 mW on the workload (1.1: 125.5 mW, goal at
-most 119.0 mW). Record: [runs/lowpower.rst](runs/lowpower.rst).
+most 119.0 mW). Release 1.4 adds the stepping and leaves 1.0, 1.1, the
+1.5 GHz grade and the compact derivative as they are; they rebuild byte for
+byte. Record: [runs/lowpower.rst](runs/lowpower.rst).
 
-## Release 1.3
+## Earlier releases
 
-Release 1.3 adds the compact derivative of release 1.1 and leaves 1.0, 1.1
-and the 1.5 GHz grade as they are; they rebuild byte for byte. The
+Release 1.3 added the compact derivative of release 1.1. The
 derivative is a new implementation of the 1.1 sources at the 1.4 GHz
 clocks, placed, clocked and routed on its own floorplan in `build/compact`,
 in a die of 303.156 x 203.580 um (61,716.5 um2, 1.1: 68,607.7 um2). Its
@@ -55,36 +55,41 @@ one functional ECO: a dropped summary leaves the report queue's loss flag
 set, so the next summary that is queued carries `LOSS` = 1 (record
 [runs/eco1.rst](runs/eco1.rst)).
 
-![Placement of the compact derivative](runs/layout_compact.png)
+![Placement of stepping B](runs/layout_lowpower.png)
 
-The picture shows the placed cells of the derivative's final layout (layout
-run 28, signed off in run 29) by unit (blue pixel datapath, green tile
-accumulators, orange classifier, magenta clustering, purple report queue,
-yellow shadow sets, red register block, grey cells without a unit name) and
-the SRAM columns in grey. The layouts of 1.1, of the grade and of stepping
-B (run 33) are in [runs/layout.png](runs/layout.png),
+The picture shows the placed cells of stepping B's final layout (layout
+run 33, rebuilt byte for byte by the release run 35) by unit (blue pixel
+datapath, green tile accumulators, orange classifier, magenta clustering,
+purple report queue, yellow shadow sets, red register block, grey cells
+without a unit name) and the SRAM columns in grey. The layouts of 1.1, of
+the grade and of the compact derivative (run 28) are in
+[runs/layout.png](runs/layout.png),
 [runs/layout_1g5.png](runs/layout_1g5.png) and
-[runs/layout_lowpower.png](runs/layout_lowpower.png). All are drawn by
+[runs/layout_compact.png](runs/layout_compact.png). All are drawn by
 `scripts/layout_picture.py` from the final DEF.
 
 ## Targets and results
 
-The three implementations and release 1.0 are signed off by the sign-off
+The four implementations and release 1.0 are signed off by the sign-off
 command with the release bars. The figures below come from the release run
-of 1.3, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit
-`ba21ae5` (layout run 30 in [runs/README.rst](runs/README.rst), record
-[runs/release_1_3.rst](runs/release_1_3.rst)). That run rebuilt the
-layouts of 1.0, 1.1, the 1.5 GHz grade and the compact derivative byte for
-byte, so the figures of 1.1 equal those of its release run (layout run 19,
-record [runs/release_1_1.rst](runs/release_1_1.rst), configuration
-`signoff/lieksa_iqd_eco1.toml`), those of the grade its whole sign-off run
-(layout run 24, record [runs/grade_1g5.rst](runs/grade_1g5.rst),
-configuration `signoff/lieksa_iqd_1g5.toml`) and those of the derivative
-its whole sign-off run (layout run 29, record
+of 1.4, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit
+`04b28ee` (layout run 35 in [runs/README.rst](runs/README.rst), record
+[runs/release_1_4.rst](runs/release_1_4.rst)). That run rebuilt the
+layouts of 1.0, 1.1, the 1.5 GHz grade, the compact derivative and stepping
+B byte for byte, so the figures of 1.1 equal those of its release run
+(layout run 19, record [runs/release_1_1.rst](runs/release_1_1.rst),
+configuration `signoff/lieksa_iqd_eco1.toml`), those of the grade its whole
+sign-off run (layout run 24, record [runs/grade_1g5.rst](runs/grade_1g5.rst),
+configuration `signoff/lieksa_iqd_1g5.toml`), those of the derivative its
+whole sign-off run (layout run 29, record
 [runs/compact.rst](runs/compact.rst), configuration
-`signoff/lieksa_iqd_compact.toml`). Later commits change the README and
-run records only. Paths through the SRAMs rest on typical-only views, so
-their timing, power and drop figures are estimates.
+`signoff/lieksa_iqd_compact.toml`) and those of the stepping its whole
+sign-off run (layout run 33, record [runs/lowpower.rst](runs/lowpower.rst),
+configuration `signoff/lieksa_iqd_lowpower.toml`). Later commits add the
+macro clock path check (`make check-macro-clocks`, not part of `make
+signoff`) and change the README and run records. Paths through the SRAMs
+rest on typical-only views, so their timing, power and drop figures are
+estimates.
 
 ### 1.4 GHz grade (release 1.1)
 
@@ -152,15 +157,15 @@ their timing, power and drop figures are estimates.
 | Coverage, mutants | as 1.1 | 100% and 100%; 28 of 30, 17 of 20 |
 | Cells | about 84,000 placed | 80,223 placed, 65,879 synthesized; wire 672 mm (1.1: 652 mm) |
 
-### Stepping B (not yet released)
+### Stepping B (release 1.4)
 
-The stepping's figures come from layout run 33, its build by make in the
-working build at commit `a35b8c0`, and the whole sign-off run of that
-layout with `--record` (configuration `signoff/lieksa_iqd_lowpower.toml`,
-`SIGNOFF PASS lieksa_iqd_lowpower: 29 passed`). A second whole run of the
-same layout with the release bars gave `SIGNOFF PASS lieksa_iqd_lowpower:
-30 passed` (run 34, record check 19 of 19), in the working build and not
-from a clean checkout. Record: [runs/lowpower.rst](runs/lowpower.rst).
+The release run rebuilt the stepping's final DEF of layout run 33
+(`5f49f4e9...`) from a clean checkout and signed it off with the release
+bars: `SIGNOFF PASS lieksa_iqd_lowpower: 30 passed`, the record check
+finding the 19 figures that run 33's whole sign-off run with `--record`
+wrote. The figures below are those
+of run 33 and, therefore, of the release run. Record:
+[runs/lowpower.rst](runs/lowpower.rst).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -190,41 +195,36 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-Release 1.3 is **signed off**, all three implementations and release 1.0:
-the release run passed every project check of the four final layouts and
-the four sign-off runs (41 passed, 0 failed). The sign-off command with
-its release bars ended in `SIGNOFF PASS lieksa_iqd_compact: 30 passed` for
-the compact derivative, `SIGNOFF PASS lieksa_iqd_1g5: 30 passed` for the
-1.5 GHz grade, `SIGNOFF PASS lieksa_iqd_eco1: 31 passed` for 1.1 and
-`SIGNOFF PASS lieksa_iqd: 29 passed` for 1.0, and each record check found
-its recorded figures (19 of 19), the derivative's from run 29. CI (`.ci/run`
-on a clean clone with an empty home folder) passed with 12 passed, 0 failed
-in 19 minutes on commit `ed35811`, whose CI inputs equal those of the
-release commit `ba21ae5`. With stepping B added, CI passed with 14 passed,
-0 failed in 27 minutes on commit `66ff2be`; its stepping flow gave the same
-routed DEF as the working build. The later commits change documents, run
-records and this README, and sign-off's `lock` and `design` checks pass on
-them for all five configurations.
+Release 1.4 is **signed off**, all four implementations and release 1.0:
+the release run passed every project check of the five final layouts, the
+stepping's two proofs and the five sign-off runs (52 passed, 0 failed).
+The sign-off command with its release bars ended in `SIGNOFF PASS
+lieksa_iqd_lowpower: 30 passed` for stepping B, `SIGNOFF PASS
+lieksa_iqd_compact: 30 passed` for the compact derivative, `SIGNOFF PASS
+lieksa_iqd_1g5: 30 passed` for the 1.5 GHz grade,
+`SIGNOFF PASS lieksa_iqd_eco1: 31 passed` for 1.1 and `SIGNOFF PASS
+lieksa_iqd: 29 passed` for 1.0, and each record check found its recorded
+figures (19 of 19), the stepping's from run 33. CI (`.ci/run` on a clean
+clone with an empty home folder) passed on the release commit `04b28ee` in
+26 minutes; its last rehearsal, on commit `66ff2be`, gave 14 passed,
+0 failed in 27 minutes, and its stepping flow gave the same routed DEF as
+the working build. The later commits add the macro clock path check and
+its self-test (which `make ci` runs within `check-selftest`) and change
+documents, run records and this README.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
 withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
 the timing-repair stage, GDS and views; the view check; the project's
-checks; CI; functional ECO 1; the release runs of 1.0, 1.1 and 1.2; the
-1.5 GHz grade, its drop-in checks and its clock trees at 1.1's insertion;
-the compact derivative, its floorplan by region, grid, pins and checks;
-the release run of 1.3; stepping B's power patch, proofs, spare cells,
-chain order, layout and whole sign-off run.
+checks; CI; functional ECO 1; the release runs of 1.0, 1.1, 1.2 and 1.3;
+the 1.5 GHz grade, its drop-in checks and its clock trees at 1.1's
+insertion; the compact derivative, its floorplan by region, grid, pins and
+checks; stepping B's power patch, proofs, spare cells, chain order, layout
+and whole sign-off run; the release run of 1.4.
 `tb/pending` lists no open item.
 
-Open: the release run of 1.4, `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout, which builds and signs off all five configurations. Until
-it has passed, stepping B is **not released**. Its whole sign-off run in
-the working build gave `SIGNOFF PASS lieksa_iqd_lowpower: 29 passed`
-(layout run 33) and, with the release bars, `30 passed` (run 34), and the
-project's checks of its final layout passed (7 passed, 0 failed). The layouts of 1.0, 1.1, the grade and the derivative
-were rebuilt with the stepping's scripts and gave their release DEFs byte
-for byte (md5 `ee2e5cad`, `04faa51c`, `d86c9c2e`, `fd11f1be`).
+Open: nothing of the releases. The known weaknesses below are listed and
+left as they are.
 
 RTL freeze is declared at commit `5a35e59`, with the outline frozen at the
 core of 315.306 x 210.330 um (die 319.626 x 214.650 um). The RTL in `rtl/`
@@ -241,9 +241,9 @@ grade-views` in `build/grade` and signed off with `make grade-signoff-run`
 (`signoff/lieksa_iqd_1g5.toml`). The compact derivative is built by `make
 compact-final compact-views` in `build/compact` and signed off with `make
 compact-signoff-run` (`signoff/lieksa_iqd_compact.toml`). Commits
-`1724266`, `d2d3340`, `1d06cfc` and `ba21ae5` are the release commits of
-1.0, 1.1, 1.2 and 1.3. Stepping B is built by `make lowpower-final
-lowpower-views` in `build/lowpower` and signed off with `make
+`1724266`, `d2d3340`, `1d06cfc`, `ba21ae5` and `04b28ee` are the release
+commits of 1.0, 1.1, 1.2, 1.3 and 1.4. Stepping B is built by `make
+lowpower-final lowpower-views` in `build/lowpower` and signed off with `make
 lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
 1.1 sources after `eco/lowpower.patch`.
 
@@ -330,7 +330,7 @@ lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
 
 | Item | Where |
 |---|---|
-| Stepping B (not yet released): the same views and the list of spare cells | `make lowpower-views`, in `build/lowpower/views` |
+| Stepping B, release 1.4: the same views and the list of spare cells | `make lowpower-views`, in `build/lowpower/views` |
 | The compact derivative: GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints | `make compact-views`, in `build/compact/views` |
 | The 1.5 GHz grade: the same views | `make grade-views`, in `build/grade/views` |
 | The 1.4 GHz grade, release 1.1: the same views | `make eco1-views`, in `build/eco1/views` |
@@ -375,13 +375,16 @@ bench) and the five whole sign-off runs, which `make signoff` runs.
 
 `make signoff` rebuilds everything from a clean tree: the 1.0 layout, GDS
 and views, the ECO and its GDS and views, the grade's layout, GDS and
-views, then the derivative's and the stepping's. It runs the project's checks of each final
-layout (scan shift through every chain, clock report at SS and FF, view
-check, SLVT share, withdrawn shape, floorplan, routed figures, four-state
-netlist run, self-tests; for the grade also the pin and insertion
-comparison with 1.1) and the whole sign-off run of each configuration
-(`SIGNOFF_ARGS=--release` for the release bars, `SIGNOFF_ARGS=--record` to
-renew `runs/signoff.csv`). `build/` may be a link to a folder elsewhere;
+views, then the derivative's and the stepping's. It runs the project's
+checks of each final layout (scan shift through every chain, clock report
+at SS and FF, view check, SLVT share, withdrawn shape, floorplan, routed
+figures, four-state netlist run, self-tests; for the grade and the
+stepping also the pin and insertion comparison with 1.1; for the stepping
+its equivalence proof and its proof against the 1.1 sources) and the whole
+sign-off run of each configuration (`SIGNOFF_ARGS=--release` for the
+release bars, `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`); the
+release run of 1.4 took 259 minutes, 200 of them in the five sign-off
+runs. `build/` may be a link to a folder elsewhere;
 make rebuilds everything in it from committed files. `make grade-paths`,
 `make compact-paths` and `make lowpower-paths` table the worst path of each
 class of the grade, the derivative and the stepping against 1.1 from the
