@@ -206,11 +206,13 @@ lieksa_iqd_1g5: 30 passed` for the 1.5 GHz grade,
 lieksa_iqd: 29 passed` for 1.0, and each record check found its recorded
 figures (19 of 19), the stepping's from run 33. CI (`.ci/run` on a clean
 clone with an empty home folder) passed on the release commit `04b28ee` in
-26 minutes; its last rehearsal, on commit `66ff2be`, gave 14 passed,
-0 failed in 27 minutes, and its stepping flow gave the same routed DEF as
-the working build. The later commits add the macro clock path check and
-its self-test (which `make ci` runs within `check-selftest`) and change
-documents, run records and this README.
+26 minutes. The later commits add the macro clock path check and its
+self-test (which `make ci` runs within `check-selftest`) and change
+documents, run records and this README; a CI rehearsal on commit
+`5c8cd66`, which holds all of them, gave 14 passed, 0 failed in 32 minutes
+with the package install, its self-test failing on the planted netlist as
+it must, and its stepping flow gave the same routed DEF as the working
+build and the release run.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports; the kit set-up without the
