@@ -117,4 +117,6 @@ run's commit.
   estimates. Sign-off's power figure leaves out the SRAMs' address and data
   pin energy (3.47 mW at the workload's activity).
 * No CI rehearsal ran beside this run. CI passed on the release commit
-  ``04b28ee`` in 26 minutes.
+  ``04b28ee`` in 26 minutes, and a rehearsal of ``.ci/run`` (empty home
+  folder, clean clone) on commit ``5c8cd66``, after this run, gave 14
+  passed, 0 failed in 32 minutes.
