@@ -10,7 +10,8 @@ module iqd_shadow (
   input  logic                           commit_toggle,
   input  logic                           axi_in_reset,
   input  logic                           sof_take,
-  input  logic [2:0]                     sets_in_use,
+  input  logic [2:0]                     sets_waiting,
+  input  logic [2:0]                     sets_open,
   output iqd_reg_pkg::iqd_params_t [2:0] params,
   output logic [1:0]                     sof_set,
   output logic                           ev_commit_taken
@@ -47,32 +48,42 @@ module iqd_shadow (
   logic [1:0] active;
   logic [1:0] pending;
   logic       pending_valid;
+  logic       replaced;
+  logic [2:0] held;
   logic [2:0] excluded;
   logic [2:0] free;
-  logic       free_found;
+  logic [2:0] spare;
+  logic [2:0] choice;
   logic [1:0] free_set;
   logic       reuse;
   logic [1:0] target;
   logic       copy;
   logic [2:0] copy_to;
 
-  // A start of frame at the copy edge takes the old pending set, so the new
-  // copy must then avoid it as well as the active set and the sets in use.
-  // A commit that finds every set excluded is dropped. That takes two aborted
-  // frames and two commits within the classification of one buffer.
+  // A start of frame that takes the pending set replaces the active set at
+  // the same edge. When no set is free, the copy takes one that only aborted
+  // frames and the tile rows that their aborts discard still use. That happens
+  // only while a tile row of an older frame is still to be classified, too
+  // soon for a later frame to have completed a row (block specification 7).
+  assign replaced = sof_take & pending_valid;
+
   always_comb begin
     for (int set = 0; set < 3; set++) begin
-      excluded[set] = sets_in_use[set] | (active == 2'(set)) | (pending_valid & (pending == 2'(set)));
+      held[set]     = sets_waiting[set] |
+                      (pending_valid & (pending == 2'(set))) |
+                      (replaced ? (sets_open[set] & (active != 2'(set))) : (active == 2'(set)));
+      excluded[set] = held[set] | sets_open[set] | (active == 2'(set));
     end
   end
 
-  assign free       = ~excluded;
-  assign free_found = |free;
-  assign free_set   = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
+  assign free     = ~excluded;
+  assign spare    = ~held;
+  assign choice   = (|free) ? free : spare;
+  assign free_set = choice[0] ? 2'd0 : (choice[1] ? 2'd1 : 2'd2);
 
-  assign reuse   = pending_valid & ~sof_take;
-  assign target  = reuse ? pending : free_set;
-  assign copy    = commit_pulse & (reuse | free_found);
+  assign reuse  = pending_valid & ~sof_take;
+  assign target = reuse ? pending : free_set;
+  assign copy   = commit_pulse & (reuse | (|spare));
 
   always_comb begin
     for (int set = 0; set < 3; set++) begin
@@ -132,5 +143,11 @@ module iqd_shadow (
 
     assign params[set] = values;
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  a_copy_kept : assert property (@(posedge clk) disable iff (!rst_n) !commit_pulse | reuse | (|spare));
 
 endmodule

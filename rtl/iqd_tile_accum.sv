@@ -27,6 +27,7 @@ module iqd_tile_accum #(
   output logic [3:0]                          job_ty,
   output iqd_pkg::iqd_ctx_t                   job_ctx,
   output logic [1:0]                          buf_set_valid,
+  output logic [1:0]                          buf_waiting,
   output logic [1:0][1:0]                     buf_set,
   output logic                                ev_abort_loss
 );
@@ -464,6 +465,7 @@ module iqd_tile_accum #(
   end
 
   assign buf_set_valid = filling | pending;
+  assign buf_waiting   = pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -722,8 +724,10 @@ module iqd_tile_accum #(
   // Assertions
   // ==========================================================================
 
-  // The classifier frees a buffer within 256 cycles and a tile row lasts at
-  // least 512, so a buffer is never opened again before its job is done.
+  // The classifier frees a buffer sooner than the shortest tile row completes
+  // (block specification 6.1), so the other buffer is free at every swap and a
+  // buffer is never opened again before its job is done.
+  a_swap_free   : assert property (@(posedge clk) disable iff (!rst_n) !(row_swap & pending[!acc_buf] & !released[!acc_buf]));
   a_buffer_free : assert property (@(posedge clk) disable iff (!rst_n) !(row_open & pending[acc_buf]));
   a_done_issued : assert property (@(posedge clk) disable iff (!rst_n) !job_done | (issued_count != 3'd0));
   a_done_owned  : assert property (@(posedge clk) disable iff (!rst_n) !done_row | pending[oldest]);

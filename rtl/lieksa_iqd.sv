@@ -125,6 +125,7 @@ module lieksa_iqd #(
   iqd_ctx_t              job_ctx;
   logic                  job_done;
   logic [1:0]            buf_set_valid;
+  logic [1:0]            buf_waiting;
   logic [1:0][1:0]       buf_set;
 
   logic              ev_stray;
@@ -217,6 +218,7 @@ module lieksa_iqd #(
     .job_ty        (job_ty),
     .job_ctx       (job_ctx),
     .buf_set_valid (buf_set_valid),
+    .buf_waiting   (buf_waiting),
     .buf_set       (buf_set),
     .ev_abort_loss (ev_abort_loss)
   );
@@ -307,13 +309,18 @@ module lieksa_iqd #(
   // Parameter sets and events
   // ==========================================================================
 
-  logic [2:0] sets_in_use;
+  // Sets of complete tile rows that wait for the classifier, and sets of the
+  // frame in progress and of the open tile row, which an abort can discard
+  logic [2:0] sets_waiting;
+  logic [2:0] sets_open;
 
   always_comb begin
     for (int set = 0; set < 3; set++) begin
-      sets_in_use[set] = (frame_active & (frame_set == 2'(set))) |
-                         (buf_set_valid[0] & (buf_set[0] == 2'(set))) |
-                         (buf_set_valid[1] & (buf_set[1] == 2'(set)));
+      sets_waiting[set] = (buf_waiting[0] & (buf_set[0] == 2'(set))) |
+                          (buf_waiting[1] & (buf_set[1] == 2'(set)));
+      sets_open[set]    = (frame_active & (frame_set == 2'(set))) |
+                          (buf_set_valid[0] & ~buf_waiting[0] & (buf_set[0] == 2'(set))) |
+                          (buf_set_valid[1] & ~buf_waiting[1] & (buf_set[1] == 2'(set)));
     end
   end
 
@@ -325,7 +332,8 @@ module lieksa_iqd #(
     .commit_toggle   (commit_toggle),
     .axi_in_reset    (axi_in_reset),
     .sof_take        (sof_take),
-    .sets_in_use     (sets_in_use),
+    .sets_waiting    (sets_waiting),
+    .sets_open       (sets_open),
     .params          (params),
     .sof_set         (sof_set),
     .ev_commit_taken (ev_commit_taken)

@@ -117,12 +117,11 @@ package iqd_tb_bench_pkg;
 
     longint      commit_copies [$];
     bit          commit_pending;
-    bit          commit_held;
-    longint      commit_drop_cycle;
+    longint      commit_late_cycle;
     longint      commit_take_cycles [$];
     int          commits_applied;
     int          commits_dropped;
-    int          commits_without_set;
+    int          commits_late;
 
     longint      groups_accepted;
     longint      last_group_cycle;
@@ -391,7 +390,6 @@ package iqd_tb_bench_pkg;
         stall_dropped_before = 0;
         model_index    = model.words.size();
         commit_pending = 1'b0;
-        commit_held    = 1'b0;
         sweep_done     = 1'b0;
         rpt_waiting    = 1'b0;
         iqd_sram_trace_pkg::recording = 1'b0;
@@ -431,30 +429,26 @@ package iqd_tb_bench_pkg;
         if (bus.pix_sof) begin
           sof_cycles.push_back(cycle);
           sof_groups.push_back(groups_accepted);
-          if (!commit_held) commit_pending = 1'b0;
+          commit_pending = 1'b0;
         end
       end
 
       // The copy of a commit as frames see it: a start of frame accepted at
       // the second clk edge after the axi_clk edge that took it, or later,
       // takes it, since the frame takes its set one edge after its first group.
-      // A copy that finds no free set leaves the model alone, and COMMIT_PENDING
-      // stays 1 until a later commit is taken.
       while (commit_copies.size() > 0 && commit_copies[0] <= cycle) begin
         longint copy_cycle;
         copy_cycle = commit_copies.pop_front();
         if (logic_reset) begin
           commits_dropped++;
-        end else if (copy_cycle == commit_drop_cycle) begin
-          check_no_free_set();
-          commit_drop_cycle = -1;
-          commit_pending    = 1'b1;
-          commit_held       = 1'b1;
-          commits_without_set++;
         end else begin
+          if (copy_cycle == commit_late_cycle) begin
+            check_late_copy();
+            commit_late_cycle = -1;
+            commits_late++;
+          end
           model.write_reg(ADDR_COMMIT, 32'h1, 4'h1);
           commit_pending = 1'b1;
-          commit_held    = 1'b0;
           commits_applied++;
         end
       end
@@ -568,17 +562,16 @@ package iqd_tb_bench_pkg;
         loss_expected  = 1'b0;
         loss_baseline  = stalled ? stall_dropped() : 0;
         commit_pending = 1'b0;
-        commit_held    = 1'b0;
       end
       axi_rst_prev = axi_rst_now;
     endfunction
 
-    // The copy of the commit armed to be dropped must meet a start of frame
-    // that takes a pending commit, directly behind a frame that took one of
-    // its own after the last group of the frame before. The last tile row of
-    // the frame before takes 16 updates of 8 cycles, so its set stays in use
-    // for at least 128 cycles after its last group.
-    function void check_no_free_set();
+    // The late copy must meet a start of frame that takes a pending commit,
+    // directly behind a frame that took one of its own after the last group
+    // of the frame before. The last tile row of the frame before takes 16
+    // updates of 8 cycles, so its set is still in use then, and the frame cut
+    // short holds the third set.
+    function void check_late_copy();
       int     takes;
       int     starts;
       longint since_last;
@@ -586,13 +579,13 @@ package iqd_tb_bench_pkg;
       starts     = sof_cycles.size();
       since_last = cycle + 1 - last_eof_cycle;
       if (takes < 2 || commit_take_cycles[takes - 1] != cycle)
-        fail("the commit armed to be dropped meets no start of frame that takes a pending set");
+        fail("the late commit meets no start of frame that takes a pending set");
       else if (starts < 2 || sof_cycles[starts - 2] != commit_take_cycles[takes - 2])
-        fail("the frame in progress at the dropped commit took no commit");
+        fail("the frame in progress at the late commit took no commit");
       else if (commit_take_cycles[takes - 2] <= last_eof_cycle)
-        fail("the frame in progress at the dropped commit started before the last group of the frame before");
+        fail("the frame in progress at the late commit started before the last group of the frame before");
       else if (since_last >= 128)
-        fail($sformatf("the dropped commit meets its start of frame %0d edges after the last group", since_last));
+        fail($sformatf("the late commit meets its start of frame %0d edges after the last group", since_last));
       else
         note($sformatf("commit copy meets a start of frame %0d edges after the last group, %0d after the one before",
                        since_last, cycle - commit_take_cycles[takes - 2]));
@@ -2043,7 +2036,7 @@ package iqd_tb_bench_pkg;
       wait fork;
       drain();
       check_status("three sets");
-      commit_without_free_set();
+      commit_behind_abort();
 
       // A commit written while a start of frame takes the previous one
       for (int offset = -3; offset <= 3; offset++) commit_race(offset);
@@ -2228,11 +2221,11 @@ package iqd_tb_bench_pkg;
     // Frame X ends, and frames Y and Z start before the 16 updates of X's
     // last tile row can be done. Y takes one commit and Z a second, and a
     // third is copied at the edge of Z's take, when X's set is in use, Y's is
-    // active and Z's is pending. The third commit is dropped, so the frame
-    // after Z runs under Z's set, and COMMIT_PENDING stays 1 until a fourth
-    // commit is taken. Each set classifies the marked tiles of X's last row
-    // differently, so a copy into X's or Z's set would show.
-    task commit_without_free_set();
+    // active and Z's is pending. Z's start aborts Y, so the third commit takes
+    // Y's set, and the frame after Z runs under it. Each set classifies the
+    // marked tiles of X's last row differently, so a copy into X's or Z's set
+    // would show.
+    task commit_behind_abort();
       params_t     set_x;
       params_t     set_y;
       params_t     set_z;
@@ -2247,10 +2240,10 @@ package iqd_tb_bench_pkg;
       bit          planned;
       bit [31:0]   value;
       int          mark;
-      int          dropped_before;
+      int          late_before;
 
       // Blockage for X, no class for Y, fog and a wider frame for Z, no class
-      // and a taller frame for the dropped commit
+      // and a taller frame for the late commit
       set_x                 = blockage_params();
       set_y                 = set_x;
       set_y.class_enable    = 0;
@@ -2278,7 +2271,7 @@ package iqd_tb_bench_pkg;
       mark_dark_and_bright(frame_z, 6);
 
       mark           = received.size();
-      dropped_before = commits_without_set;
+      late_before    = commits_late;
       first_sof      = sof_cycles.size();
       planned        = 1'b0;
 
@@ -2305,14 +2298,14 @@ package iqd_tb_bench_pkg;
           axi_write_at(second_edge, ADDR_COMMIT, 32'h1);
           axi_write(ADDR_GEOMETRY, geometry_word(set_late.width, set_late.height));
           axi_write(ADDR_CLASS_ENABLE, 32'(set_late.class_enable));
-          commit_drop_cycle = third_edge + 1;
+          commit_late_cycle = third_edge + 1;
           axi_write_at(third_edge, ADDR_COMMIT, 32'h1);
         end
       join
 
       if (sof_cycles.size() != first_sof + 3 || sof_cycles[first_sof + 2] != third_edge + 1)
         fail($sformatf("frame Z did not start at edge %0d, one after the third commit", third_edge + 1));
-      if (commits_without_set != dropped_before + 1)
+      if (commits_late != late_before + 1)
         fail("the third commit did not meet the start of frame Z");
       drain();
       if (class_regions(mark, 1, 15, 1) != 1 || row_regions(mark, 1, 15) != 1)
@@ -2321,21 +2314,22 @@ package iqd_tb_bench_pkg;
         fail($sformatf("frame Z: %0d regions in tile row 6, expected one of fog", row_regions(mark, 3, 6)));
       axi_read(ADDR_STATUS, value);
       if (value[17] !== 1'b1 || value[EVENT_COMMIT_TAKEN] !== 1'b1)
-        fail($sformatf("after the commit without a free set: STATUS %h", value));
-      check_status("commit without a free set");
+        fail($sformatf("after the late commit: STATUS %h", value));
+      check_status("late commit");
 
-      // The next frame takes no commit and keeps Z's set
-      frame = make_frame(4);
+      // The next frame takes the late commit and runs under its set
+      active = set_late;
+      frame  = make_frame(4);
       mark_dark_and_bright(frame, 2);
-      mark  = received.size();
+      mark   = received.size();
       send_frame(frame);
       drain();
-      if (class_regions(mark, 4, 2, 4) != 1 || row_regions(mark, 4, 2) != 1)
-        fail($sformatf("frame after Z: %0d regions in tile row 2, expected one of fog", row_regions(mark, 4, 2)));
+      if (row_regions(mark, 4, 2) != 0)
+        fail($sformatf("frame after Z: %0d regions in tile row 2, expected none", row_regions(mark, 4, 2)));
       axi_read(ADDR_STATUS, value);
-      if (value[17] !== 1'b1 || value[EVENT_COMMIT_TAKEN] !== 1'b0)
-        fail($sformatf("frame after the dropped commit: STATUS %h", value));
-      check_status("frame after the dropped commit");
+      if (value[17] !== 1'b0 || value[EVENT_COMMIT_TAKEN] !== 1'b1)
+        fail($sformatf("frame after the late commit: STATUS %h", value));
+      check_status("frame after the late commit");
 
       // A later commit of the same staging is taken
       commit();
@@ -3001,11 +2995,10 @@ package iqd_tb_bench_pkg;
       irq_rise_cycle = 0;
       irq_fall_cycle = 0;
       commit_pending = 1'b0;
-      commit_held    = 1'b0;
-      commit_drop_cycle = -1;
+      commit_late_cycle = -1;
       commits_applied = 0;
       commits_dropped = 0;
-      commits_without_set = 0;
+      commits_late = 0;
       groups_accepted = 0;
       last_group_cycle = 0;
       last_eof_cycle = -1;
