@@ -19,9 +19,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift holds the scan enable high, so every flop takes SI and every clock gate
-# stays open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en carries no case analysis here. It is timed as an input with the shift
+# budget to the SE pin of every scan flop and the test enable of every clock
+# gate, and the gates pass the clock to the registers behind them. At 100 MHz
+# both the D and the SI paths of each flop are timed.
 
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates

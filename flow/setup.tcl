@@ -48,14 +48,8 @@ if {[info exists flow_previous]} {
 # ------------------------------------------------------------------------------
 
 # Both modes are timed at both corners in every session, so that repair sees
-# the shift paths (scan_en high at 100 MHz) beside the functional ones.
-#
-# In the flow's own shift timing the scan flops, not the port, are held in
-# shift. Held at the port, scan_en also holds every clock gate's SE at 1, and
-# OpenSTA then passes no rising edge through the gates, which would leave the
-# registers behind them without shift timing or hold repair. Sign-off reads the
-# committed SDC unchanged. Lines that match nothing are counted for the route
-# check.
+# the shift paths beside the functional ones. Lines that match nothing are
+# counted for the route check.
 proc read_constraints {} {
     set ::unmatched_constraints 0
     foreach {mode sdc} [list func $::sdc_func shift $::sdc_shift] {
@@ -64,13 +58,6 @@ proc read_constraints {} {
         puts -nonewline $messages
         incr ::unmatched_constraints [regexp -all -line {not found|does nothing|matches nothing} $messages]
         if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
-    }
-    set_mode shift
-    set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] \
-                          -filter "lib_pin_name == SE"]
-    if {[llength $scan_enables]} {
-        unset_case_analysis [get_ports scan_en]
-        set_case_analysis 1 $scan_enables
     }
     set_mode func
 }
