@@ -201,7 +201,7 @@ shadow sets after the core reset. They give 3840 x 2160 frames.
 
 Each event sets its sticky bit of ``STATUS``, which a write of 1 clears.
 ``irq`` is 1 while any sticky bit is 1 whose ``IRQ_ENABLE`` bit is 1, and
-follows the bits with one ``axi_clk`` cycle of delay.
+follows ``STATUS`` and ``IRQ_ENABLE`` with one ``axi_clk`` cycle of delay.
 
 ===== ============= ===============================================================
 Bit   Name          Raised when
@@ -217,10 +217,13 @@ Bit   Name          Raised when
 
 ``CORE_READY`` reads 1 when the core is out of reset and its clearing sweep
 is done. ``COMMIT_PENDING`` reads 1 from the write of ``COMMIT`` until a start
-of frame takes the committed set. It reads 0 after the core reset, which
-discards a pending commit, and after the register block's reset, which does
-not, so the core may still take a commit that the bit no longer shows. Events that the core raises while the register
-block is in reset are lost.
+of frame takes the committed set. A ``COMMIT`` written while the core is in
+reset is ignored, and a read accepted at the second ``axi_clk`` edge after
+the edge that accepts that write, or later, shows ``COMMIT_PENDING`` at 0.
+The bit also reads 0 after the core reset, which discards a pending commit,
+and after the register block's reset, which does not, so the core may still
+take a commit that the bit no longer shows. Events that the core raises while
+the register block is in reset are lost.
 
 5 Where requests meet
 =====================
@@ -247,6 +250,8 @@ word queued in the cycle the oldest word leaves       sees the occupancy from be
 frames aborted faster than clustering closes them     beyond two waiting, an aborted frame gets no summary;
                                                       LOSS records it
 ``pix_sof`` while a frame is in progress              the frame is aborted and the new one starts
+commit copied as a start of frame cuts a frame short  with no other set free, goes to the set of the frame
+                                                      cut short; the next start of frame takes it
 ===================================================== ==========================================================
 
 6 Resets

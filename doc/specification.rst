@@ -330,10 +330,19 @@ threshold from the context of the buffer that they read, so the last tile
 row of a frame is classified under its own frame although the next frame has
 already started.
 
-The classifier needs at most 16 x 16 = 256 cycles for a buffer (16 updates
-of 8 cycles, each waiting at most 8 cycles for a free accumulator cycle).
-The shortest tile row lasts ``TH*W/4 >= 4*128 = 512`` cycles, so a buffer is
-always free again before it is needed.
+The classifier releases a buffer at most 148 cycles after the swap that
+hands it over. The job reaches the classifier 5 cycles after the swap, the
+16 updates take 8 cycles each, and the release follows in the next cycle.
+Each update after the first waits at most one cycle for the accumulator
+macros (Section 9.2). The last update also waits until clustering has
+finished the tile row or frame before it, which takes at most 59 cycles
+(Section 6.3) and ends during the 15 updates before, so it adds nothing.
+The shortest tile row is the last one of a frame, which lasts
+``(TH-2)*W/4 >= 2*128 = 256`` cycles (Section 2.3), so a buffer is always
+free again before it is needed, and a job never waits behind the other
+buffer's job. The abort jobs of earlier frames are done long before a
+frame's first tile row completes, at least ``(TH+2)*W/4 >= 6*128 = 768``
+cycles after its start of frame.
 
 6.2 Frame number
 ----------------
@@ -350,65 +359,78 @@ A frame starts at an accepted group with ``pix_sof`` and normally ends at its
 below run on every accepted group of a frame in progress, the group that
 carries ``pix_sof`` included.
 
-======================================================== ===================================
-Event                                                    Outcome
-======================================================== ===================================
-``pix_sof`` before the frame's last group                frame aborted; a new frame starts
-``pix_eol`` on a group that is not the last of its line  frame aborted
-last group of a line without ``pix_eol``                 frame aborted
-``pix_eof`` before the frame's last group                frame aborted
-``pix_cam`` differs from the frame's camera              frame aborted
-last group of the frame without ``pix_eof``              frame ends normally, error flag set
-group with no frame in progress and no ``pix_sof``       group dropped, status ``STRAY``
-======================================================== ===================================
+==================================================================== ===============================================
+Event                                                                Outcome
+==================================================================== ===============================================
+``pix_sof`` on any group of a frame in progress, its last included   frame aborted, and the group starts a new frame
+``pix_eol`` on a group that is not the last of its line              frame aborted
+last group of a line, the frame's last included, without ``pix_eol`` frame aborted
+``pix_eof`` before the frame's last group                            frame aborted
+``pix_cam`` differs from the frame's camera                          frame aborted
+last group of the frame with ``pix_eol`` but without ``pix_eof``     frame ends normally, error flag set
+group with no frame in progress and no ``pix_sof``                   group dropped, status ``STRAY``
+==================================================================== ===============================================
 
 An aborted frame's completed tile rows have been classified already. Its
-partial tile row is discarded and no history of it changes. Clustering
-receives an end-of-frame event, ordered behind the last completed tile row,
-which closes the open regions and sends a summary with the error flag set.
-Groups after an abort are dropped without further events until the next
-``pix_sof``. After a frame that ended at its last group, and after the core
-reset, a group without ``pix_sof`` is a stray group.
+partial tile row is discarded, and no history of it changes. The group at
+which a frame is aborted adds nothing to that frame, so a tile row that this
+group would complete stays partial and is discarded. Clustering receives an
+end-of-frame event, ordered behind the last completed tile row, which closes
+the open regions and sends a summary with the error flag set. Groups after
+an abort are dropped without further events until the next ``pix_sof``.
+After a frame that ended at its last group, and after the core reset, a group
+without ``pix_sof`` is a stray group.
 
-Clustering needs up to about 60 cycles to close a frame. At most two
-end-of-frame events of aborted frames can wait for it. A frame aborted while
-two are waiting gets no summary word, and the status bit ``LOSS`` records
-it. This can only happen when frames are aborted within a few groups of each
-other, as with a stuck ``pix_sof``, and the block keeps running through it. A ``pix_sof`` that aborts a frame starts the next one with the
-same group.
+Clustering needs up to 59 cycles to close a frame, counted from the cycle in
+which the frame's last tile, or its end-of-frame event, reaches it. At most
+two end-of-frame events of aborted frames can wait for it. A frame aborted
+while two are waiting gets no summary word. The status bit ``LOSS`` records
+it and the frame numbers show it, but no later summary word carries ``LOSS``
+for it. This can only happen when frames are aborted within a few groups of
+each other, as with a stuck ``pix_sof``, and the block keeps running through
+it. Which frames of such a burst keep their summary depends on the progress
+of clustering and is free.
 
 7 Parameter sets
 ================
 
 Software writes thresholds and geometry into staging registers, which have
 no effect until the commit register is written. The core keeps three shadow
-sets. A commit copies the staging registers into the pending set, which is
-the set that neither the frame in progress nor either tile-row buffer's
-context uses. A further commit before the next start of frame overwrites the
-same pending set. The first start of frame after the copy makes the pending
-set the active one, and the frame and all its tile rows use it. The status
-bit ``COMMIT_TAKEN`` is raised then, and ``COMMIT_PENDING`` reads 1 from the
-commit until that start of frame.
+sets. A commit copies the staging registers into the pending set, which is a
+set that neither the active set, the frame in progress nor either tile-row
+buffer's context uses. A further commit before the next start of frame
+overwrites the same pending set. The first start of frame after the copy
+makes the pending set the active one, and the frame and all its tile rows
+use it. The status bit ``COMMIT_TAKEN`` is raised then, and
+``COMMIT_PENDING`` reads 1 from the commit until that start of frame.
 
 Three sets are needed because the last tile row of a frame is still
 classified under its set after the next frame has taken another one. A
 commit in that time must not overwrite either of them.
 
+When no set is free, the copy takes a set that only frames cut short and
+their open tile rows use. That happens when the copy meets a start of frame
+that takes a pending set while a tile row of an earlier frame is still to
+be classified, and the frame that the start cuts short holds the third set.
+Such a set holds no tile row that will complete. The earlier row is released
+within 11 + 148 = 159 cycles of its last group at the port (Section 6.1),
+and a later frame completes its first tile row no sooner than
+``(TH+2)*W/4 >= 768`` groups after its start, so every later frame on that
+set was cut short inside its first tile row. Its groups still in the
+pipeline may read the new values, but their tile row is discarded
+(Section 6.3), and an end-of-frame event of an aborted frame reads no
+threshold. A commit is therefore never dropped.
+
 The copy is made at the second ``clk`` edge after the ``axi_clk`` edge that
 accepts the commit's write. The frame takes its set one edge after the edge
 that accepts its first group, so a start of frame accepted at the first
 ``clk`` edge after the commit's edge or earlier does not take the commit,
-and one accepted at the second edge or later does. A commit while the
-core is in reset is ignored. For a commit accepted within two ``clk`` cycles
-of the core logic entering or leaving reset, the order is free, and the
-commit is either taken or ignored. Once its write is accepted, a commit acts
-whatever the register block's reset does afterwards.
-
-A commit finds no free set only when it meets, at one edge, a start of frame
-that takes a pending set while the previous frame's last tile row is still
-classified. That needs two starts of frame within one tile row's
-classification. The commit is then dropped, and ``COMMIT_PENDING`` stays 1
-until a later commit is taken.
+and one accepted at the second edge or later does, whichever set the copy
+went to. A commit while the core is in reset is ignored. For a commit
+accepted within two ``clk`` cycles of the core logic entering or leaving
+reset, the order is free, and the commit is either taken or ignored. Once
+its write is accepted, a commit acts whatever the register block's reset
+does afterwards.
 
 8 Clocks and resets
 ===================
@@ -507,8 +529,10 @@ group can touch. When the centres leave a tile column, its partial sums are
 added into the tile's accumulator word by a read-modify-write of the three
 64x256 macros at ``{buffer, tx}``. The first line of a tile row writes the
 partial sums instead of adding them. A read-modify-write takes three cycles,
-and tile columns are at least eight groups apart, so at least five cycles in
-every eight leave the accumulator macros free.
+reading the macros in the first and writing them in the third. Tile columns
+complete at least ``TW/4 - 1 >= 7`` groups apart, the last two of a line
+being the closest, so no two cycles in which accumulation uses the macros
+are adjacent.
 
 9.3 Tile update
 ---------------
