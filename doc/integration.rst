@@ -209,7 +209,10 @@ mode, so the chip must tie it low outside test.
 In scan shift every port has 2,000 ps of input and output delay. The ports
 of chain 15 (``scan_in[15]``, ``scan_out[15]``), the AXI4-Lite ports,
 ``axi_rst_n`` and ``irq`` are timed on ``axi_clk`` in shift, and every other
-port on ``clk``.
+port on ``clk``. ``scan_en`` is timed in shift as one of these inputs, to the
+SE pin of every scan flop and the test enable of every clock gate. When it
+switches between the last shift edge and the capture edge, it must change
+no earlier than a ``clk`` edge and settle within 2,000 ps after it.
 
 5 Supply
 ========
