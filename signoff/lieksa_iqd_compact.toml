@@ -92,7 +92,7 @@ reason = "the state register only ever holds the five codes of its type"
 [[coverage.exclude]]
 module = "iqd_tile_accum"
 text   = ["if (!(pending[!acc_buf] & !released[!acc_buf])) begin"]
-reason = "the classifier frees a buffer within the 512 cycles of the shortest tile row, so the other buffer is never still pending at a swap; an assertion holds it"
+reason = "the classifier releases a buffer at most 148 cycles after its swap, and the shortest tile row, the last of a frame, lasts 256 cycles at 512 x 64 (block specification 6.1), so the other buffer is never still pending at a swap; assertion a_swap_free checks it in every simulation"
 
 # ------------------------------------------------------------------------------
 # Ports and pin order of release 1.1
