@@ -309,11 +309,11 @@ foreach pass $sram_passes {
 # Crossings between the domains are timed within one core period, so the
 # smaller axi_clk tree is delayed at its root to the latency of the clk tree.
 # Where the trees have insertion targets, each is delayed at its port toward
-# its own, taken on placement as the target less what routing has been seen to
+# its own, taken on placement as the target plus what routing has been seen to
 # take off the estimate. The ECO stage trims both on the routed layout.
 if {[dict size $clock_insertion_target]} {
     foreach clock {clk axi_clk} {
-        set wanted [expr {[dict get $clock_insertion_target $clock func_slow] - [dict get $clock_routing_gain $clock]}]
+        set wanted [expr {[dict get $clock_insertion_target $clock func_slow] + [dict get $clock_routing_gain $clock]}]
         set balance_count 0
         while {[mean_clock_arrival $clock func_slow] < $wanted - $clock_balance_tolerance} {
             insert_buffer -buffer_cell $clock_balance_buffer -net [[$block findBTerm $clock] getNet] \

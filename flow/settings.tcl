@@ -175,8 +175,9 @@ set west_pins  {clk rst_n scan_en scan_in*}
 set pixel_pins {pix_*}
 set east_pins  {rpt_* s_axi_* axi_clk axi_rst_n irq scan_out*}
 set pixel_span 60.0
-set pin_placement [by_stepping [by_die [by_grade {} flow/pins_release_1_1.tcl] flow/pins_compact.tcl] \
-                       flow/pins_release_1_1.tcl]
+# Every layout on the full die, 1.0 included, draws the pins of release 1.1,
+# so that a new layout keeps the slot.
+set pin_placement [by_die flow/pins_release_1_1.tcl flow/pins_compact.tcl]
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -275,11 +276,10 @@ set clock_buffers      {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
 set clock_max_skew     30
-# The grade's tree, built with default spacing, spent less on cells and more on
-# long wires than 1.1's: 10 ps later at SS and 26 ps at FF. Buffers at most
-# 100 um apart and wider wires on the upper half of the tree bring both corners
-# near 1.1's insertion.
-set clock_tree_options [by_grade {-apply_ndr none} {-apply_ndr half -distance_between_buffers 100}]
+# Buffers at most 100 um apart and wider wires on the upper half of the tree
+# gave the grade's present netlist a tree of 357 ps at placement, against
+# 311 ps for the plain tree on 1.0's, so the grade takes the plain tree too.
+set clock_tree_options {-apply_ndr none}
 # The tree builder takes no latency target, and its latency moved by 20 ps
 # and more with small changes of the netlist or settings. The ECO stage can pad
 # a tree that comes early, never speed up one that comes late. On the grade's
@@ -294,8 +294,11 @@ set sram_clock_lead    60
 # gate for each macro or pair of macros (25 gates). On its first placement
 # "cost" left leads of 3 to 82 ps at SS with four gates on each of two nets,
 # and on a trial netlist it hung gates behind register clock gates. "tap"
-# gave 42 to 65 ps.
-set sram_gate_hang      [by_stepping cost tap]
+# gave 42 to 65 ps. On 1.0's present netlist "cost" hung seven of its ten
+# gates on the root net, whose load then delayed every register by about
+# 30 ps, so every layout on the full die takes "tap", which leaves out the
+# trunk.
+set sram_gate_hang      [by_die tap cost]
 set sram_tap_wire_delay 0.25
 set sram_gate_tries     8
 set sram_gates_per_tap  2
@@ -314,16 +317,18 @@ set clock_balance_tolerance 10
 # the insertion of release 1.1, so it takes those figures. The trim adds,
 # takes out and resizes the cells ahead of each tree's first branch, which
 # move every register alike.
-# Stepping B replaces 1.1 in the same way.
+# Stepping B replaces 1.1 in the same way, and 1.0, on which 1.1 is built,
+# keeps the slot's insertion when it is laid out again.
 set release_1_1_insertion {
     clk     {func_slow 322.2 func_fast 203.1}
     axi_clk {func_slow 341.7 func_fast 217.3}
 }
-set clock_insertion_target [by_stepping [by_grade {} $release_1_1_insertion] $release_1_1_insertion]
+set clock_insertion_target [by_die $release_1_1_insertion {}]
 set clock_insertion_tolerance 2.0
 # What routing took off the mean arrival estimated on placement, at SS, over
-# five layouts with the grade's tree settings (within 3 ps for clk and 6 ps
-# for axi_clk)
+# five layouts with the grade's earlier tree settings (within 3 ps for clk and
+# 6 ps for axi_clk). With the plain tree it took 8 to 23 ps off clk and 5 to
+# 8 ps off axi_clk in the present layouts of 1.0, the grade and stepping B.
 set clock_routing_gain {clk 22.5 axi_clk 10.2}
 set clock_trim_cells {
     BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
