@@ -102,7 +102,7 @@ reason = "the classifier releases a buffer at most 148 cycles after its swap, an
 [frozen]
 start  = "build/flow/final/lieksa_iqd.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_101792_", "_101793_"]
+except = ["_105128_", "_105129_"]
 reason = "the two gates of the loss flag's 1.0 cone that drive nothing after the change are removed"
 
 # ------------------------------------------------------------------------------
@@ -139,7 +139,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Only the nets on a pin of an added or removed cell are routed again.
+# Only the nets on a pin of an added or removed cell are routed again, 29 on
+# the netlist of 1.0.
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 29
