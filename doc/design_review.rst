@@ -290,3 +290,40 @@ of release 1.3.
      - Against 1.1 the stepping proves every register and output equal and, for each macro, unchanged chip enable, write enable, address and write data and a new clock enable that implies the old one and is on whenever chip enable is high. An edge with chip enable low leaves the macro unchanged.
      - ``make lowpower-proof-release`` and its self-test, the locked bench on the patched RTL and on the final netlist
      - the proof passes (13,233 register bits, 124 outputs, 43 macros; 40 clock enables narrowed, 3 unchanged); the self-test fails on a wrong gate enable, a gated register that does not hold, an unpaired box probe and a macro model that reads with chip enable low; bench 16 of 16 and gate simulation on both netlists (run 33)
+
+6 Faults found in release 1.4
+=============================
+
+Three faults were found in the released block by working cases through its
+RTL, constraints and sign-off configurations. Each was corrected in every
+implementation, and each has the test or run below. The runs are numbered
+on from the release run of 1.4.
+
+.. list-table:: Faults of release 1.4
+   :header-rows: 1
+   :widths: 5 27 7 25 16 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - F1
+     - A commit copied at the edge where a start of frame takes the pending set, while the last tile row of the frame before is still classified and the frame that the start cuts short holds the third set, finds no free set and is dropped. ``COMMIT_PENDING`` stays 1, and no later start of frame takes the configuration.
+     - serious
+     - The shadow sets tell the sets of complete tile rows waiting for the classifier from those of the frame in progress and the open tile row. With no free set, a copy takes a set that only frames cut short and their discarded rows use (block specification, Section 7). Assertion ``a_copy_kept`` holds that no copy is dropped.
+     - ``test=commit``, whose late commit is now expected to be taken: the frame after Z runs under the late set, and ``STATUS`` reads ``COMMIT_TAKEN`` = 1 and ``COMMIT_PENDING`` = 0
+     - the case fails on the release 1.4 RTL (region words of the frame after Z, ``STATUS`` 00030047) and passes on the corrected RTL with the other bench runs; sign-off's ``bench`` and ``gatesim`` pass on all five implementations (run 36)
+   * - F2
+     - The shift constraints hold ``scan_en`` at 1 by case analysis, so no path from the port is timed in either mode, and the timer passes no clock through a clock gate whose test enable is held, so no register behind a gate is timed in shift.
+     - serious
+     - No case analysis on ``scan_en`` in shift. It is timed as an input with the shift budget of every port to the SE pin of every scan flop and the test enable of every clock gate, and both the D and the SI paths are timed at 100 MHz. The flow reads the committed constraints unchanged.
+     - sign-off's ``slack``, ``constrained`` and ``clocks`` in shift at SS, TT and FF on every implementation
+     - 72,796 endpoints timed where 59,508 were; shift setup +7.17 ns at SS in 1.1, its worst path from ``scan_en`` to a clock gate's SE, and shift hold equal to the functional hold at FF (run 36, every implementation in its record)
+   * - F3
+     - The coverage exclusion of the tile accumulators' swap branch claims that a buffer is released within the 512 cycles of the shortest tile row, but the last tile row of a frame lasts 256 cycles at 512 x 64, and the assertion named does not check the excluded condition.
+     - minor
+     - The classifier's bound is derived from the RTL (148 cycles from swap to release, block specification 6.1), the exclusion's reason states it, and assertion ``a_swap_free`` checks the excluded condition in every simulation.
+     - sign-off's ``coverage`` and ``bench`` on every implementation
+     - the assertion holds in every bench run; lines and branches 100% (run 36)

@@ -96,13 +96,13 @@ paths with no synchronizer. The chip's constraints must declare the same
 relation. Each clock has its own tree inside the block, and both trees are
 built to one insertion target. The clocks are listed below. The insertion
 delay is the mean clock arrival at the block's registers, measured from the
-port in the clock report of layout runs 16 and 17.
+port in the clock report of layout run 36.
 
 =========== ===== ============ =========== ================ ================
 Clock       Port  Period (ps)  Fall (ps)   Insertion at SS  Insertion at FF
 =========== ===== ============ =========== ================ ================
-``clk``     west  714          357         322.2 ps         203.1 ps
-``axi_clk`` east  1428         714         341.7 ps         217.3 ps
+``clk``     west  714          357         326.7 ps         204.0 ps
+``axi_clk`` east  1428         714         345.1 ps         218.9 ps
 =========== ===== ============ =========== ================ ================
 
 The chip may leave a skew of at most 40 ps between the ``clk`` and
@@ -282,7 +282,7 @@ placement into 16 chains, from ``scan_in[k]`` on the west edge to
 holds every ``axi_clk`` register and chains 0 to 14 the ``clk`` registers.
 In shift ``scan_en`` is 1, which makes every flop take its scan input and
 opens every clock gate, and both clock ports run at 100 MHz from the tester.
-The lengths below come from the chain file of layout runs 16 and 17.
+The lengths below come from the chain file of layout run 36.
 
 =============================================== =========== ========== =====================
 Chains                                          Clock       Flops      ``scan_out``
@@ -352,8 +352,8 @@ behind a one-instance wrapper, as a chip flow would, and holds each port
 group to its budget. Every figure is counted from the clock edge at the
 clock port, so each limit moves by the mean register clock arrival of its
 clock at that corner. ``make signoff`` runs it on the views that it has just
-written. For the views of the release run, layout run 17, it printed the
-table below, in ps (run 16 printed the same table).
+written. For the views of 1.0 from layout run 36 it printed the table
+below, in ps.
 
 ::
 
@@ -366,32 +366,32 @@ table below, in ps (run 16 printed the same table).
     and every output loaded with 10.0 fF. Mean is the mean register clock arrival.
 
     Inputs               Corner Clock    Budget   Mean  Limit     Setup (worst port)        Limit      Hold (worst port)       Result
-    pix_* inputs         slow   clk         290  322.2  101.8     -20.8 pix_valid           322.2     247.5 pix_cam[2]         pass
-    pix_* inputs         fast   clk         290  203.1  220.9     -34.2 pix_valid           203.1     159.5 pix_eof            pass
-    rpt_ready            slow   clk         290  322.2  101.8      34.7 rpt_ready           322.2     205.7 rpt_ready          pass
-    rpt_ready            fast   clk         290  203.1  220.9      -5.7 rpt_ready           203.1     148.7 rpt_ready          pass
-    s_axi_* inputs       slow   axi_clk     780  341.7  306.3     142.8 s_axi_awaddr[3]     341.7     282.7 s_axi_wdata[28]    pass
-    s_axi_* inputs       fast   axi_clk     780  217.3  430.7      52.1 s_axi_awaddr[2]     217.3     189.6 s_axi_wdata[28]    pass
-    axi_rst_n            slow   axi_clk     780  341.7  306.3      81.5 axi_rst_n           341.7     264.8 axi_rst_n          pass
-    axi_rst_n            fast   axi_clk     780  217.3  430.7      33.8 axi_rst_n           217.3     176.5 axi_rst_n          pass
-    rst_n                slow   clk         290  322.2  101.8     -47.0 rst_n               322.2     179.0 rst_n              pass
-    rst_n                fast   clk         290  203.1  220.9     -31.1 rst_n               203.1     116.4 rst_n              pass
-    scan_en              slow   clk         290  322.2  101.8         - no arc              322.2         - no arc             no arc
-    scan_en              fast   clk         290  203.1  220.9         - no arc              203.1         - no arc             no arc
-    scan_in              slow   clk         290  322.2  101.8     -26.5 scan_in[15]         322.2     225.9 scan_in[8]         pass
-    scan_in              fast   clk         290  203.1  220.9     -42.7 scan_in[15]         203.1     156.0 scan_in[8]         pass
+    pix_* inputs         slow   clk         290  326.7   97.3      18.7 pix_valid           326.7     239.1 pix_eof            pass
+    pix_* inputs         fast   clk         290  204.0  220.0     -15.6 pix_valid           204.0     152.4 pix_eof            pass
+    rpt_ready            slow   clk         290  326.7   97.3      36.6 rpt_ready           326.7     213.7 rpt_ready          pass
+    rpt_ready            fast   clk         290  204.0  220.0      -5.2 rpt_ready           204.0     148.8 rpt_ready          pass
+    s_axi_* inputs       slow   axi_clk     780  345.1  302.9     141.8 s_axi_awaddr[6]     345.1     279.4 s_axi_wdata[30]    pass
+    s_axi_* inputs       fast   axi_clk     780  218.9  429.1      44.6 s_axi_awaddr[6]     218.9     184.8 s_axi_wdata[14]    pass
+    axi_rst_n            slow   axi_clk     780  345.1  302.9     106.8 axi_rst_n           345.1     237.1 axi_rst_n          pass
+    axi_rst_n            fast   axi_clk     780  218.9  429.1      25.2 axi_rst_n           218.9     163.4 axi_rst_n          pass
+    rst_n                slow   clk         290  326.7   97.3    -109.1 rst_n               326.7     211.3 rst_n              pass
+    rst_n                fast   clk         290  204.0  220.0     -60.6 rst_n               204.0     132.6 rst_n              pass
+    scan_en              slow   clk         290  326.7   97.3         - no arc              326.7         - no arc             no arc
+    scan_en              fast   clk         290  204.0  220.0         - no arc              204.0         - no arc             no arc
+    scan_in              slow   clk         290  326.7   97.3      -4.8 scan_in[15]         326.7     229.9 scan_in[14]        pass
+    scan_in              fast   clk         290  204.0  220.0     -35.5 scan_in[15]         204.0     153.1 scan_in[14]        pass
 
     Outputs              Corner Clock    Budget   Mean  Limit   Longest (worst port)        Limit  Shortest (worst port)       Result
-    pix_ready            slow   clk         320  322.2  716.2     529.3 pix_ready           322.2     510.5 pix_ready          pass
-    pix_ready            fast   clk         320  203.1  597.1     320.8 pix_ready           203.1     311.3 pix_ready          pass
-    rpt_valid/rpt_data   slow   clk         320  322.2  716.2     565.4 rpt_data[11]        322.2     425.4 rpt_data[43]       pass
-    rpt_valid/rpt_data   fast   clk         320  203.1  597.1     335.8 rpt_data[12]        203.1     264.1 rpt_data[43]       pass
-    s_axi_* outputs      slow   axi_clk     710  341.7 1059.7     614.0 s_axi_rdata[3]      341.7     453.2 s_axi_bvalid       pass
-    s_axi_* outputs      fast   axi_clk     710  217.3  935.3     353.1 s_axi_rdata[3]      217.3     275.8 s_axi_bvalid       pass
-    irq                  slow   axi_clk     710  341.7 1059.7     509.8 irq                 341.7     490.0 irq                pass
-    irq                  fast   axi_clk     710  217.3  935.3     301.8 irq                 217.3     294.5 irq                pass
-    scan_out             slow   clk         320  322.2  716.2     593.8 scan_out[0]         322.2     458.6 scan_out[7]        pass
-    scan_out             fast   clk         320  203.1  597.1     358.6 scan_out[0]         203.1     285.6 scan_out[12]       pass
+    pix_ready            slow   clk         320  326.7  720.7     534.2 pix_ready           326.7     520.6 pix_ready          pass
+    pix_ready            fast   clk         320  204.0  598.0     350.4 pix_ready           204.0     338.9 pix_ready          pass
+    rpt_valid/rpt_data   slow   clk         320  326.7  720.7     562.7 rpt_data[6]         326.7     433.9 rpt_data[50]       pass
+    rpt_valid/rpt_data   fast   clk         320  204.0  598.0     337.9 rpt_data[27]        204.0     270.0 rpt_data[50]       pass
+    s_axi_* outputs      slow   axi_clk     710  345.1 1063.1     590.1 s_axi_rdata[25]     345.1     479.1 s_axi_rresp[0]     pass
+    s_axi_* outputs      fast   axi_clk     710  218.9  936.9     346.5 s_axi_rdata[25]     218.9     294.5 s_axi_rresp[0]     pass
+    irq                  slow   axi_clk     710  345.1 1063.1     515.6 irq                 345.1     491.6 irq                pass
+    irq                  fast   axi_clk     710  218.9  936.9     308.4 irq                 218.9     299.6 irq                pass
+    scan_out             slow   clk         320  326.7  720.7     531.7 scan_out[4]         326.7     407.5 scan_out[1]        pass
+    scan_out             fast   clk         320  204.0  598.0     320.6 scan_out[15]        204.0     253.4 scan_out[1]        pass
 
     check_views: PASS
 
@@ -399,16 +399,17 @@ table below, in ps (run 16 printed the same table).
 ---------------
 
 Release 1.1 changes the report queue's loss flag by a functional ECO on the
-routed layout of 1.0 (5 cells added and 2 removed beside the flag's
-register, 20 nets routed again). Its views come from ``make eco1-views`` in
+routed layout of 1.0 (10 cells added and 2 removed beside the flag's
+register, 26 nets routed again). Its views come from ``make eco1-views`` in
 ``build/eco1/views`` and replace those of 1.0 one for one. The outline,
 pins, pin layers, clock pins and port budgets are unchanged. The view check
-of 1.1 prints the table above, but for the ``rpt_ready`` rows (setup 34.5
-and -5.8 ps, hold 205.9 and 148.9 ps at slow and fast) and the slow ``rst_n``
-setup (-46.9 ps), so no worst port of a group moves by more than 0.2 ps.
-The LEF's obstructions differ where the 20 nets run. A chip that integrated
-1.0 must take the new GDS, LEF, Liberty, netlist and SPEF together. The
-Liberty files were compared by the view check's table only, not arc by arc.
+of 1.1 prints the table above, but for the ``rpt_ready`` setup (36.5 and
+-5.3 ps at slow and fast) and the ``rpt_valid``/``rpt_data`` rows (longest
+562.8 ps at slow, shortest 434.0 and 270.1 ps at slow and fast), so no worst
+port of a group moves by more than 0.1 ps. The LEF's obstructions differ
+where the 26 nets run. A chip that integrated 1.0 must take the new GDS,
+LEF, Liberty, netlist and SPEF together. The Liberty files were compared by
+the view check's table only, not arc by arc.
 
 7.5 The 1.5 GHz grade
 ---------------------
@@ -424,15 +425,15 @@ grid below M9 differ.
 =========== ============ ============ ================ ================
 Clock       Period (ps)  Fall (ps)    Insertion at SS  Insertion at FF
 =========== ============ ============ ================ ================
-``clk``     666          333          321.3 ps         202.5 ps
-``axi_clk`` 1332         666          343.6 ps         218.4 ps
+``clk``     666          333          322.1 ps         204.0 ps
+``axi_clk`` 1332         666          343.1 ps         217.1 ps
 =========== ============ ============ ================ ================
 
-Both trees are built to the insertion of 1.1 (Section 2), so a chip
-balanced to 1.1 takes the grade without a change to its tree. The figures
-above are the project's clock report on the grade's final layout (layout
-run 23), within 2 ps of 1.1's. Sign-off's own extraction reads ``axi_clk``
-5.5 ps later than 1.1 at SS and 4.4 ps at FF, and ``clk`` within 1.1 ps.
+Both trees are built to the insertion target of 1.1, so a chip balanced to
+1.1 takes the grade without a change to its tree. The figures above are the
+project's clock report on the grade's final layout (layout run 36), within
+5 ps of 1.1's (Section 2). Sign-off's own extraction reads ``axi_clk`` 5.5 ps
+later than 1.1 at SS and 4.4 ps at FF, and ``clk`` within 1.1 ps.
 
 The grade's M8 straps stand at a 6.08 um pitch and its M7 straps at 5.4 um
 (1.1: 7.2 and 10.8 um), which adds M8 crossings under each bump pad. The
@@ -486,13 +487,13 @@ static drop is 1.87% on VSS and 1.48% on VDD at 126.2 mW (TT).
 
 Both trees are built to one insertion at SS and FF, the derivative's own.
 The figures below are the project's clock report on the final layout
-(layout run 28), beside 1.1's.
+(layout run 36), beside 1.1's.
 
 =========== ================ ================ ================ ================
 Clock       compact at SS    compact at FF    1.1 at SS        1.1 at FF
 =========== ================ ================ ================ ================
-``clk``     322.3 ps         211.8 ps         322.2 ps         203.1 ps
-``axi_clk`` 335.7 ps         213.2 ps         341.7 ps         217.3 ps
+``clk``     309.8 ps         198.6 ps         326.7 ps         204.0 ps
+``axi_clk`` 310.2 ps         197.9 ps         345.1 ps         218.9 ps
 =========== ================ ================ ================ ================
 
 A chip that integrated 1.1 takes the derivative's GDS, LEF, Liberty,
@@ -511,15 +512,15 @@ Section 5.2 feeds it unchanged. ``make lowpower-views`` writes its views
 into ``build/lowpower/views``, with the files of Section 7.1 and the list of
 spare cells, ``lieksa_iqd.spares.txt``.
 
-Both trees are built to the insertion of 1.1 at SS and FF. The figures below
-are the project's clock report on the final layout (layout run 33), beside
-1.1's.
+Both trees are built to the insertion target of 1.1 at SS and FF. The
+figures below are the project's clock report on the final layout (layout
+run 36), beside 1.1's.
 
 =========== ================ ================ ================ ================
 Clock       stepping at SS   stepping at FF   1.1 at SS        1.1 at FF
 =========== ================ ================ ================ ================
-``clk``     322.3 ps         200.8 ps         322.2 ps         203.1 ps
-``axi_clk`` 345.6 ps         219.3 ps         341.7 ps         217.3 ps
+``clk``     324.0 ps         205.5 ps         326.7 ps         204.0 ps
+``axi_clk`` 348.1 ps         220.0 ps         345.1 ps         218.9 ps
 =========== ================ ================ ================ ================
 
 The stepping draws 117.1 mW on the workload at TT (1.1: 125.5 mW), with

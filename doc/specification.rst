@@ -588,9 +588,8 @@ the withdrawn shape.
 The outline is a rectangle of about 3:2 whose core gives 66% utilization,
 counting standard cells, taps and macros. It was fixed at RTL freeze from
 the synthesized netlist of the frozen RTL. The table gives the derivation
-as the floorplan prints it for the netlist of the closing layout run (run
-16). At RTL freeze the same derivation gave a core of 66,285.5 um2 and the
-outline below. The
+as the floorplan prints it for the netlist of layout run 36. At RTL freeze
+the same derivation gave a core of 66,285.5 um2 and the outline below. The
 scan flops, which the layout puts in place of plain flops, are larger, and
 their growth is counted. The taps take one cell width in every 25 um of
 row, which is 0.43% of the rows outside the macros.
@@ -598,17 +597,17 @@ row, which is 0.43% of the rows outside the macros.
 ============================================ ==================
 Item                                         Value
 ============================================ ==================
-standard cells, synthesized                  9,881.4 um2
+standard cells, synthesized                  9,908.8 um2
 growth of the scan flops                     961.9 um2
 macros, 40 x 16.72 x 42.0 + 3 x 33.25 x 46.8 32,757.9 um2
-core at 66%, taps included                   66,282.0 um2
+core at 66%, taps included                   66,323.6 um2
 core, 3:2, snapped to sites and rows, frozen  315.306 x 210.330 um
 die, with a 2.16 um margin                   319.626 x 214.650 um
 ============================================ ==================
 
 The clock trees, hold and setup repair and the port buffers add cells after
-the floorplan. In the closing layout run (run 16) the standard cells take
-12,142.6 um2, and the routed design stands at 68.2% of the core.
+the floorplan. In layout run 36 the standard cells take 12,556.3 um2. The
+routed design of run 16 stood at 68.2% of the core.
 
 11.2 Macro columns
 ------------------
@@ -661,7 +660,7 @@ sources synthesized at 714 ps.
 ============================================ ==================
 Item                                         Value
 ============================================ ==================
-standard cells, synthesized                  9,866.5 um2
+standard cells, synthesized                  9,889.8 um2
 growth of the scan flops                     961.9 um2
 macros                                       32,757.9 um2
 core, 5,534 sites x 738 rows                 298.836 x 199.260 um (1.500:1)
@@ -738,9 +737,9 @@ registers placed near it. The SRAM clock pins come from per-group clock
 gates, which the clock-tree step hangs on the tree so that their macros are
 clocked about 60 ps ahead of the mean register arrival at SS, because the
 macros need 50 ps of hold at every input and their read paths gain the same
-margin. In the closing layout run (run 16) the SRAM clock pins lead the mean
-register arrival by 61 to 123 ps at SS (92 ps on average) and by 26 to 71 ps
-at FF (49 ps on average), and hold into every macro is met at both corners.
+margin. In layout run 36 the SRAM clock pins lead the mean register arrival
+by 22 to 90 ps at SS (59 ps on average) and by 9 to 51 ps at FF (29 ps on
+average), and hold into every macro is met at both corners.
 In the compact derivative each SRAM clock buffer drives two macros of its
 column rather than four, because in its narrower window channel the two
 line-store buffers stood 3.8 um apart and drew the worst static drop of
@@ -832,9 +831,9 @@ from the tester, and ``scan_en`` opens every clock gate.
 Stepping B stitches its chains after the timing-driven placement and orders
 each band one clock branch at a time, a branch being the net at the flops'
 clock pins, with the branches from west to east by their mean place. Flops
-on one branch share a subtree, so a chain crosses between branches 400
+on one branch share a subtree, so a chain crosses between branches 369
 times instead of at nearly every flop, and the hold repair of shift mode
-adds 491 buffers where 1.1 has 6,358. The spare flops of Section 12.6 are
+adds 437 buffers where 1.1 has 6,485. The spare flops of Section 12.6 are
 stitched in with the others, and no chain starts or ends on one. The
 chain lengths of the stepping are these.
 
@@ -930,7 +929,7 @@ the cluster and every output is open. The clusters are placed after the
 timing-driven placement, first one within 18 um (x plus y) of every register
 of the classifier, clustering, report queue and register block, then
 spread over the other regions toward 1% of the cells. The worst of those
-registers lies 15.8 um from its nearest cluster, and the place stage stops
+registers lies 16.6 um from its nearest cluster, and the place stage stops
 if one lies farther than 25 um. The logic cells and ties are marked so that
 no later step resizes, moves or removes them.
 
