@@ -432,13 +432,13 @@ Clock       Period (ps)  Fall (ps)    Insertion at SS  Insertion at FF
 Both trees are built to the insertion target of 1.1, so a chip balanced to
 1.1 takes the grade without a change to its tree. The figures above are the
 project's clock report on the grade's final layout (layout run 36), within
-5 ps of 1.1's (Section 2). Sign-off's own extraction reads ``axi_clk`` 5.5 ps
-later than 1.1 at SS and 4.4 ps at FF, and ``clk`` within 1.1 ps.
+5 ps of 1.1's (Section 2). Sign-off's own extraction reads both trees within
+2.4 ps of 1.1's at SS and FF.
 
 The grade's M8 straps stand at a 6.08 um pitch and its M7 straps at 5.4 um
 (1.1: 7.2 and 10.8 um), which adds M8 crossings under each bump pad. The
 M9 straps, and so the supply pins and the bump plan, are 1.1's. The static
-drop is 1.96% on VSS and 1.39% on VDD at 129.8 mW (TT), with each accessed
+drop is 1.67% on VSS and 1.47% on VDD at 130.1 mW (TT), with each accessed
 SRAM taken at 1.5 mW above its Liberty power at the grade's clock.
 
 The view check of the grade holds its LEF to 1.1's pin for pin, signal and
@@ -483,7 +483,7 @@ grid below them is that of the 1.5 GHz grade (M7 at 5.4 um, M8 at 6.08 um,
 (25 + 50 i, 25 + 50 j) um from the die's origin and one VSS bump half a
 pitch away in both directions, with 16 um pads. That puts 160 VDD and 104
 VSS feed points (crossings of M8 and M9 straps) under the pads. The
-static drop is 1.87% on VSS and 1.48% on VDD at 126.2 mW (TT).
+static drop is 1.82% on VSS and 1.27% on VDD at 126.3 mW (TT).
 
 Both trees are built to one insertion at SS and FF, the derivative's own.
 The figures below are the project's clock report on the final layout
@@ -525,7 +525,7 @@ Clock       stepping at SS   stepping at FF   1.1 at SS        1.1 at FF
 
 The stepping draws 117.1 mW on the workload at TT (1.1: 125.5 mW), with
 each SRAM taken at 1.5 mW above its Liberty power. The static drop is
-1.35% on VSS and 1.39% on VDD (1.1: 1.78% and 1.33%). Its scan chains keep
+1.40% on VSS and 1.79% on VDD (1.1: 1.91% and 1.42%). Its scan chains keep
 their ports and clocks, and their lengths are those of the block
 specification, Section 12.4, with the spare flops included.
 

@@ -606,8 +606,8 @@ die, with a 2.16 um margin                   319.626 x 214.650 um
 ============================================ ==================
 
 The clock trees, hold and setup repair and the port buffers add cells after
-the floorplan. In layout run 36 the standard cells take 12,556.3 um2. The
-routed design of run 16 stood at 68.2% of the core.
+the floorplan. In layout run 36 the standard cells of 1.1 take 12,246.6
+um2 without taps, and the routed design stands at 68.3% of the core.
 
 11.2 Macro columns
 ------------------
@@ -776,7 +776,7 @@ under each pad. The VSS bumps stand half a pitch from the VDD bumps in both
 directions. Static drop stays within 2% of the supply on each rail.
 
 The straps are sized from the workload power. The workload draws 125.5 mW
-at TT in run 16 with the SRAM figure below, 1.83 W/mm2 over the die, and the line store,
+at TT in 1.1 with the SRAM figure below, 1.83 W/mm2 over the die, and the line store,
 eight macros accessed in most cycles, is the densest load. The table gives
 the straps of each rail.
 
@@ -792,22 +792,22 @@ M9    2.000        7.2          mesh, fed at the pads
 
 With straps of 1.6 um at a 10.8 um pitch on M8 and M9, VSS dropped 2.74%
 (run 11) beside the line store, where the nearest VSS pad is 20 um away. The straps
-above put 96 VDD and 104 VSS feed points under the pads. In the closing
-layout run (run 16) the worst drop is 1.78% on VSS and 1.33% on VDD.
+above put 96 VDD and 104 VSS feed points under the pads. In layout run 36
+the worst drop of 1.1 is 1.91% on VSS and 1.42% on VDD.
 
-The compact derivative draws 126.2 mW on the same workload over a die 10%
+The compact derivative draws 126.3 mW on the same workload over a die 10%
 smaller, 2.05 W/mm2. It keeps M5 to M8 as in the 1.5 GHz grade (M7 at
 5.4 um, M8 at 6.08 um) and sets its own M9 straps at 6.08 um, the pitch of
 M8, which adds M9 crossings under each pad (160 VDD and 104 VSS feed
 points). M8 and M9 take no strap wider than 2 um, and no straps are added
 on M5 or M6 over the filter region, whose tracks its signals need. With the
 grade's grid the first layout dropped 2.11% on VSS and 2.08% on VDD. The
-final layout drops 1.87% on VSS and 1.48% on VDD, at a gated clock's root
-buffer in the filter region and at the tree's second level in C0.
+layout of run 36 drops 1.82% on VSS and 1.27% on VDD, at a gated clock's
+root buffer in the filter region and at an SRAM clock buffer.
 
 Stepping B keeps the grid of 1.1 and draws 117.1 mW on the same workload
-(layout run 33). Its worst drop is 1.35% on VSS and 1.39% on VDD, against
-1.1's 1.78% and 1.33%.
+(layout run 36). Its worst drop is 1.40% on VSS and 1.79% on VDD, against
+1.1's 1.91% and 1.42%.
 
 Each SRAM is taken at 1.5 mW while it is accessed. The Liberty view gives
 1.345 pJ for each rising and each falling clock edge at the macro's clock
