@@ -73,6 +73,11 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 33   run 32, tie nets renamed      final       47.2       0.0         6.4         0         0      11,783
 34   run 33, release bars          final       47.2       0.0         6.4         0         0      11,783
 35   release 1.4, clean checkout   final       47.2       0.0         6.4         0         0      11,783
+36   1.0, kept commit, 1.1's slot  final       35.4       0.0         7.5         0         0      12,556
+36   1.1, ECO 1 on run 36's 1.0    final       \-         \-          \-          0         0      12,247
+36   grade, plain tree             final       40.1       0.0         7.2         0         0      12,542
+36   compact derivative            final       31.7       0.0         5.7         0         0      12,381
+36   stepping B                    final       42.6       0.0         7.0         0         0      12,092
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -129,6 +134,13 @@ the working build. Cell area of runs 31 and 32 is the flow's, with the
 taps. Run 35 is the release run of 1.4: ``make signoff`` with the release
 bars on a clean checkout rebuilt the layouts of runs 17, 18, 23, 28 and 33
 byte for byte and gave SIGNOFF PASS for the five configurations.
+Run 36 lays out all five implementations again from the corrected sources
+of release 1.5 (the kept commit, ``scan_en`` timed in shift) in the working
+build, with 1.0 on 1.1's pins and trimmed to 1.1's insertion, the SRAM
+gates of every full-die layout hung off the trunk, and the padding aimed at
+the target plus the routing gain (record ``release_1_5.rst``). Each
+configuration was signed off with the release bars in the working build.
+The figures are the flow's; 1.1's area is sign-off's, without taps.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -169,4 +181,5 @@ Record                          Subject
 ``release_1_3.rst``             release run of 1.3 (run 30)
 ``lowpower.rst``                stepping B of the 1.4 GHz block (runs 31 to 34)
 ``release_1_4.rst``             release run of 1.4 (run 35)
+``release_1_5.rst``             release 1.5, kept commits and scan_en (run 36)
 ==============================  ====================================================
