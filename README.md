@@ -1,4 +1,4 @@
-# LIEKSA-IQD release 1.4
+# LIEKSA-IQD release 1.5
 
 LIEKSA-IQD is the image-quality self-diagnosis block of an automotive camera
 processor. It watches the ISP's luma stream of eight cameras for lens
@@ -7,45 +7,61 @@ every frame, filters the classes over time per camera, and reports up to 16
 affected regions per frame to the safety monitor. It takes one group of four
 pixels per cycle and is implemented flat on ASAP7 with 43 SRAM macros, 40 of
 256x64 and 3 of 64x256. The withdrawn 256x128 shape is used nowhere. Release
-1.4 holds four implementations of the same block: release 1.1 at 1.4 GHz,
-its 1.5 GHz grade in the same slot (release 1.2), its compact derivative at
-1.4 GHz in a die 10% smaller (release 1.3), and stepping B, the next base
-layout of the 1.4 GHz block in the slot of 1.1 (release 1.4).
+1.5 holds four implementations of the same block: release 1.1 at 1.4 GHz,
+its 1.5 GHz grade in the same slot, its compact derivative at 1.4 GHz in a
+die 10% smaller, and stepping B, the next base layout of the 1.4 GHz block
+in the slot of 1.1. Release 1.0 stays buildable as the base of 1.1.
 
-## Release 1.4: stepping B
+## Release 1.5: kept commits and scan_en in shift
 
-Stepping B is a new layout of the 1.1 function for the slot of 1.1, with
-less power on the same workload and a fabric of spare cells for later
-metal-only changes. A power patch, `eco/lowpower.patch`, applied to a copy
-of the 1.1 sources, gives each line-store macro its own clock gate enabled
-by its chip enable, each camera's pair of thumbnail and history macros its
-own gate, and gates the clustering and partial-sum registers by their own
-load conditions. Every register holds the same value as in 1.1 in every
-cycle, which `make lowpower-proof-release` proves against the 1.1 sources
-together with each macro's unchanged accesses. The layout keeps 1.1's
-ports, pins, outline, grid, constraints and tree settings and is built in
-`build/lowpower`. It carries 114 spare clusters (1% of the cells), and its
-scan chains are ordered by clock branch, which took the hold buffers from
-9,068 to 3,656. It draws 117.1 mW on the workload (1.1: 125.5 mW, goal at
-most 119.0 mW). Release 1.4 adds the stepping and leaves 1.0, 1.1, the
-1.5 GHz grade and the compact derivative as they are; they rebuild byte for
-byte. Record: [runs/lowpower.rst](runs/lowpower.rst).
+Release 1.5 corrects three faults of release 1.4 in every implementation
+and lays each of them out again (layout run 36).
+
+- A commit whose copy met a start of frame that took the pending set, while
+  the last tile row of the frame before was still classified and the frame
+  cut short held the third set, found no free set and was dropped, and
+  `COMMIT_PENDING` stayed 1. The shadow sets now take, when no set is free,
+  the set that only frames cut short and their discarded tile rows use, so
+  a commit is never dropped (block specification, Section 7).
+  `test=commit` expects the late commit to be taken and fails on the
+  earlier RTL.
+- The shift constraints held `scan_en` at 1 by case analysis, so nothing
+  from the port was timed and no register behind a clock gate was clocked
+  in shift. `scan_en` is now timed in shift with the 2,000 ps budget of
+  every port to each SE pin and clock gate test enable, and every register
+  is clocked through its gate. Sign-off times 72,796 endpoints where it
+  timed 59,508.
+- The coverage exclusion of the tile accumulators' swap branch now rests on
+  the true bound (a buffer is released at most 148 cycles after its swap,
+  the last tile row of a frame lasts 256 cycles at 512 x 64) and on the
+  assertion `a_swap_free`.
+
+The new layouts keep each slot: 1.0, 1.1, the grade and the stepping draw
+the pins of release 1.1 and trim their trees to its insertion, and the
+derivative keeps its own outline and pins.
 
 ## Earlier releases
 
-Release 1.3 added the compact derivative of release 1.1. The
-derivative is a new implementation of the 1.1 sources at the 1.4 GHz
-clocks, placed, clocked and routed on its own floorplan in `build/compact`,
-in a die of 303.156 x 203.580 um (61,716.5 um2, 1.1: 68,607.7 um2). Its
-function, latencies, constraints, port budgets, modes and scan are those of
-1.1, checked by the same locked bench and model, and no RTL was changed for
-it. Its ports stand on the same edges in the same order as 1.1's, moved
-from the final DEF of 1.1 onto the smaller die. The filter region keeps its
-width, and the window channel and the channels between the thumbnail and
-history columns give the 16.5 um. The derivative has its own M9 straps at
-the pitch of M8 and one SRAM clock buffer for every two macros, which
-brought the static drop from 2.11% to 1.87%. Record:
-[runs/compact.rst](runs/compact.rst).
+Release 1.4 added stepping B, a new layout of the 1.1 function for the slot
+of 1.1 with less power on the same workload and a fabric of spare cells for
+later metal-only changes. A power patch, `eco/lowpower.patch`, applied to a
+copy of the 1.1 sources, gives each line-store macro its own clock gate
+enabled by its chip enable, each camera's pair of thumbnail and history
+macros its own gate, and gates the clustering and partial-sum registers by
+their own load conditions. Every register holds the same value as in 1.1 in
+every cycle, which `make lowpower-proof-release` proves against the 1.1
+sources together with each macro's unchanged accesses. The stepping carries
+114 spare clusters (1% of the cells), and its scan chains are ordered by
+clock branch. Record: [runs/lowpower.rst](runs/lowpower.rst).
+
+Release 1.3 added the compact derivative of release 1.1, a new
+implementation of the 1.1 sources at the 1.4 GHz clocks on its own
+floorplan in a die of 303.156 x 203.580 um (61,716.5 um2, 1.1: 68,607.7
+um2). Its ports stand on the same edges in the same order as 1.1's. The
+filter region keeps its width, and the window channel and the channels
+between the thumbnail and history columns give the 16.5 um. It has its own
+M9 straps at the pitch of M8 and one SRAM clock buffer for every two
+macros. Record: [runs/compact.rst](runs/compact.rst).
 
 Release 1.2 added the 1.5 GHz grade of release 1.1, synthesized at 666 ps
 and placed and routed again on the 1.0 floorplan, with 1.1's ports, pins,
@@ -58,134 +74,117 @@ set, so the next summary that is queued carries `LOSS` = 1 (record
 ![Placement of stepping B](runs/layout_lowpower.png)
 
 The picture shows the placed cells of stepping B's final layout (layout
-run 33, rebuilt byte for byte by the release run 35) by unit (blue pixel
-datapath, green tile accumulators, orange classifier, magenta clustering,
-purple report queue, yellow shadow sets, red register block, grey cells
-without a unit name) and the SRAM columns in grey. The layouts of 1.1, of
-the grade and of the compact derivative (run 28) are in
-[runs/layout.png](runs/layout.png),
+run 36) by unit (blue pixel datapath, green tile accumulators, orange
+classifier, magenta clustering, purple report queue, yellow shadow sets, red
+register block, grey cells without a unit name) and the SRAM columns in
+grey. The layouts of 1.1, of the grade and of the compact derivative from
+the same run are in [runs/layout.png](runs/layout.png),
 [runs/layout_1g5.png](runs/layout_1g5.png) and
 [runs/layout_compact.png](runs/layout_compact.png). All are drawn by
 `scripts/layout_picture.py` from the final DEF.
 
 ## Targets and results
 
-The four implementations and release 1.0 are signed off by the sign-off
-command with the release bars. The figures below come from the release run
-of 1.4, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit
-`04b28ee` (layout run 35 in [runs/README.rst](runs/README.rst), record
-[runs/release_1_4.rst](runs/release_1_4.rst)). That run rebuilt the
-layouts of 1.0, 1.1, the 1.5 GHz grade, the compact derivative and stepping
-B byte for byte, so the figures of 1.1 equal those of its release run
-(layout run 19, record [runs/release_1_1.rst](runs/release_1_1.rst),
-configuration `signoff/lieksa_iqd_eco1.toml`), those of the grade its whole
-sign-off run (layout run 24, record [runs/grade_1g5.rst](runs/grade_1g5.rst),
-configuration `signoff/lieksa_iqd_1g5.toml`), those of the derivative its
-whole sign-off run (layout run 29, record
-[runs/compact.rst](runs/compact.rst), configuration
-`signoff/lieksa_iqd_compact.toml`) and those of the stepping its whole
-sign-off run (layout run 33, record [runs/lowpower.rst](runs/lowpower.rst),
-configuration `signoff/lieksa_iqd_lowpower.toml`). Later commits add the
-macro clock path check (`make check-macro-clocks`, not part of `make
-signoff`) and change the README and run records. Paths through the SRAMs
-rest on typical-only views, so their timing, power and drop figures are
-estimates.
+The figures below come from layout run 36, the layouts of the corrected
+sources in the working build (commit `89bd35a` for every file that the
+layouts and sign-off read), and from the whole sign-off run of each
+configuration with the release bars on them (`signoff run ... --release`;
+record [runs/release_1_5.rst](runs/release_1_5.rst)). The configurations
+are `signoff/lieksa_iqd_eco1.toml` (1.1), `signoff/lieksa_iqd_1g5.toml`
+(the grade), `signoff/lieksa_iqd_compact.toml` (the derivative),
+`signoff/lieksa_iqd_lowpower.toml` (the stepping) and
+`signoff/lieksa_iqd.toml` (1.0). No release run from a clean checkout was
+made for release 1.5. Paths through the SRAMs rest on typical-only views,
+so their timing, power and drop figures are estimates.
 
 ### 1.4 GHz grade (release 1.1)
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +9.4 ps (func, SS) |
-| Hold, at SS and FF | 0 or more | +8.9 ps (FF), +29.1 ps (SS) |
+| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +1.9 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +7.4 ps (FF), +22.7 ps (SS), in both modes |
 | AXI4-Lite clock, 700 MHz from `clk` | synchronous, no asynchronous clock | timed with `clk` as related clocks; crossings check passes |
 | Uncertainty | 20 ps setup, 8 ps hold | in both modes, on both clocks; crossings carry 40 ps more for the skew between the clock ports |
-| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite | as specified; worst port group +30.1 ps setup (`rpt_ready`), +8.9 ps hold (`s_axi_wdata`); port skew 24.7 ps |
-| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.46 ns |
+| Port budgets | 290 ps pixels, 320 ps reports, 780/710 ps AXI4-Lite, 2,000 ps every port in shift | as specified; the worst setup path of the layout starts at `scan_in[15]` (+1.9 ps); port skew 24.0 ps |
+| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; in shift `scan_en` is timed to every SE and clock gate test enable and every register is clocked (72,796 endpoints); shift setup +7.17 ns, from `scan_en` |
 | Full scan and clock gating | every register a scan flop | 13,195 scan flops in 16 chains, shift simulation passes; 93 clock gates |
 | SLVT share | at most 35% of cells | 6.9% |
-| Utilization and outline | 66% at the start, about 3:2 | 66% at the floorplan, 68.2% routed; core 315.306 x 210.330 um (1.499:1), die 68,607.7 um2, frozen |
+| Utilization and outline | 66% at the start, about 3:2 | 66% at the floorplan, 68.3% routed; core 315.306 x 210.330 um (1.499:1), die 68,607.7 um2, frozen |
 | Pin sides | pixels west; reports, AXI4-Lite, interrupt east | floorplan check and view check pass |
 | Metal | signals M1 to M7, grid on M8 and M9 | routing check passes |
-| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.78% on VSS, 1.33% on VDD (125.5 mW workload at TT) |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.91% on VSS, 1.42% on VDD (125.5 mW workload at TT) |
 | Throughput | one group per cycle (1,000 per 1,000 cycles) | 1,000 |
 | Tile update | at most 10 cycles | 8 |
 | Withdrawn shape | no view or instance | none in set-up, netlist, DEF or GDS |
 | DRC, LVS | clean | LVS passes; DRC 0 markers |
 | Coverage | 90% of lines and branches | 100% and 100% (three points excluded with reasons) |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 80,290 placed, 65,879 synthesized from the patched RTL (ORIENTATIONS = 4) |
-| ECO 1 | only the loss flag's cone changes, no cell of 1.0 moves | 5 cells added, 2 removed, 0 resized, 0 moved, 22 nets routed again (sign-off's count); frozen ports, pins, pin order, outline, clock tree and placement unchanged |
+| Cells | about 84,000 placed | 81,786 placed, 66,540 synthesized from the patched RTL (ORIENTATIONS = 4) |
+| Clock insertion | 1.1's slot: 322.2 / 341.7 ps at SS, 203.1 / 217.3 ps at FF (`clk` / `axi_clk`) | 326.7 / 345.1 ps at SS, 204.0 / 218.9 ps at FF, project's clock report |
+| ECO 1 | only the loss flag's cone changes, no cell of 1.0 moves | 10 cells added, 2 removed, 0 resized, 0 moved, 29 nets routed again (sign-off's count); frozen ports, pins, pin order, outline, clock tree and placement unchanged |
 
 ### 1.5 GHz grade
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, 1.5 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +8.0 ps (func, SS) |
-| Hold, at SS and FF | 0 or more | +7.0 ps (FF), +21.9 ps (SS) |
+| Core clock, 1.5 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +19.2 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +7.1 ps (FF), +21.9 ps (SS), in both modes |
 | AXI4-Lite clock, 1,332 ps, `clk` divided by two | synchronous | timed with `clk` as related clocks; crossings check passes |
 | Uncertainty | 20 ps setup, 8 ps hold, 40 ps clock-port skew | as for 1.1 |
-| Port budgets | as 1.1, in ps | worst port group +10.0 ps setup (`rpt_ready`), +7.0 ps hold (`s_axi_wdata`); no exception |
-| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.48 ns |
+| Port budgets | as 1.1, in ps | as specified; port skew 25.1 ps; no exception |
+| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF, as for 1.1; shift setup +7.15 ns |
 | Function and latencies | those of 1.1, tile update 8 cycles | the 12 bench runs of 1.1 pass; tile update 8 cycles, 1,000 groups per 1,000 cycles |
-| SLVT share | at most 35% of cells | 13.2% |
+| SLVT share | at most 35% of cells | 17.5% |
 | Outline and pins | die 319.626 x 214.650 um; ports, pin shapes, order and supply pins of 1.1 | sign-off's `frozen` passes; the view check finds the LEF's 250 signal pins and both supply pins equal to 1.1's |
-| Clock insertion | 1.1's at SS and FF | 321.3 / 343.6 ps at SS and 202.5 / 218.4 ps at FF (`clk` / `axi_clk`), 1.1 322.2 / 341.7 and 203.1 / 217.3 |
+| Clock insertion | 1.1's at SS and FF | 322.1 / 343.1 ps at SS and 204.0 / 217.1 ps at FF (`clk` / `axi_clk`), 1.1 326.7 / 345.1 and 204.0 / 218.9; sign-off's extraction within 2.4 ps of 1.1's |
 | Metal | signals M1 to M7, grid on M8 and M9 | routing check passes; M8 straps at 6.08 um and M7 at 5.4 um, M9 as 1.1 |
-| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.96% on VSS, 1.39% on VDD (129.8 mW workload at TT) |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.67% on VSS, 1.47% on VDD (130.1 mW workload at TT) |
 | DRC, LVS | clean | LVS passes; DRC 0 markers; gate simulation 24 of 24 |
 | Coverage, mutants | as 1.1 | 100% and 100%; 28 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 80,455 placed; 66,993 synthesized (sign-off's `synth_cells`, without the 43 macros) |
+| Cells | about 84,000 placed | 81,052 placed; 66,658 synthesized (sign-off's `synth_cells`, without the 43 macros) |
 
 ### Compact derivative
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +6.5 ps (func, SS) |
-| Hold, at SS and FF | 0 or more | +7.3 ps (FF), +22.6 ps (SS) |
+| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +5.4 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +5.6 ps (FF), +19.5 ps (SS), in both modes |
 | AXI4-Lite clock, 1,428 ps, `clk` divided by two | synchronous | timed with `clk` as related clocks; crossings check passes |
 | Uncertainty | 20 ps setup, 8 ps hold, 40 ps clock-port skew | as for 1.1 |
-| Port budgets | as 1.1 | worst port group +26.4 ps setup (pixel inputs), +10.3 ps hold (`s_axi_wdata`); port skew 13.0 ps; no exception |
-| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF; shift setup +7.47 ns |
+| Port budgets | as 1.1 | as specified; port skew 18.7 ps; no exception |
+| Modes | functional, scan shift at 100 MHz | both timed at SS, TT, FF, as for 1.1; shift setup +7.27 ns |
 | Function and latencies | those of 1.1, tile update 8 cycles | the 12 bench runs of 1.1 pass; tile update 8 cycles, 1,000 groups per 1,000 cycles |
 | Full scan and clock gating | every register a scan flop | 13,195 scan flops in 16 chains, shift simulation passes |
-| SLVT share | at most 35% of cells | 11.4% |
-| Die | at most 61,740 um2, about 3:2 | 303.156 x 203.580 um = 61,716.5 um2, core 1.500:1; 73.2% at the floorplan by its derivation, 75.3% routed |
+| SLVT share | at most 35% of cells | 10.9% |
+| Die | at most 61,740 um2, about 3:2 | 303.156 x 203.580 um = 61,716.5 um2, core 1.500:1; 73.2% at the floorplan by its derivation, 75.8% routed |
 | Pins | 1.1's ports on the same edges in the same order | sign-off's `frozen` (ports, pin order against 1.1's final DEF) passes |
 | Metal | signals M1 to M7, grid on M8 and M9 | routing check passes; M9 straps at 6.08 um, M8 6.08 um, M7 5.4 um |
-| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.87% on VSS, 1.48% on VDD (126.2 mW workload at TT, 1.1: 125.5 mW) |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.82% on VSS, 1.27% on VDD (126.3 mW workload at TT, 1.1: 125.5 mW) |
 | DRC, LVS | clean | LVS passes; DRC 0 markers; gate simulation 24 of 24 |
 | Coverage, mutants | as 1.1 | 100% and 100%; 28 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 80,223 placed, 65,879 synthesized; wire 672 mm (1.1: 652 mm) |
+| Cells | about 84,000 placed | 80,240 placed, 66,540 synthesized; wire 663 mm (1.1: 644 mm) |
 
 ### Stepping B (release 1.4)
 
-The release run rebuilt the stepping's final DEF of layout run 33
-(`5f49f4e9...`) from a clean checkout and signed it off with the release
-bars: `SIGNOFF PASS lieksa_iqd_lowpower: 30 passed`, the record check
-finding the 19 figures that run 33's whole sign-off run with `--record`
-wrote. The figures below are those
-of run 33 and, therefore, of the release run. Record:
-[runs/lowpower.rst](runs/lowpower.rst).
-
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +19.7 ps (func, SS) |
-| Hold, at SS and FF | 0 or more | +6.9 ps (FF), +21.4 ps (SS), in both modes |
+| Core clock, 1.4 GHz at SS, 0.63 V, 100 C, 5% OCV | setup slack 0 or more | +16.3 ps (func, SS) |
+| Hold, at SS and FF | 0 or more | +6.9 ps (FF), +18.9 ps (SS), in both modes |
 | AXI4-Lite clock, 1,428 ps, `clk` divided by two | synchronous | timed with `clk` as related clocks; crossings check passes |
-| Uncertainty, port budgets, modes | as 1.1 | worst port group +51.5 ps setup (`rpt_ready`); port skew 16.2 ps; shift setup +7.45 ns; no exception |
+| Uncertainty, port budgets, modes | as 1.1 | as specified; port skew 27.7 ps; shift setup +7.24 ns; no exception |
 | Function and latencies | those of 1.1, tile update 8 cycles | the 12 bench runs of 1.1 pass on the patched RTL and, in gate simulation, on both netlists; tile update 8 cycles, 1,000 groups per 1,000 cycles |
 | Proofs | final netlist equal to the patched RTL; patched RTL against 1.1 | sign-off's `equiv` and `rtl` pass; `make lowpower-proof-release` passes (13,233 register bits, 124 outputs, 43 macros with unchanged accesses and sound clock enables) |
-| Power | at most 119.0 mW on the workload at TT (1.1: 125.48 mW) | 117.10 mW, sign-off's `goals` pass |
+| Power | at most 119.0 mW on the workload at TT (1.1 of release 1.4: 125.48 mW) | 117.06 mW, sign-off's `goals` pass |
 | Slot | ports, pins, pin order, outline and M9 straps of 1.1 | sign-off's `frozen` against 1.1's final DEF passes; the view check finds the LEF's signal and supply pins equal to 1.1's |
-| Clock insertion | within 5 ps of 1.1's at SS and FF | 322.3 / 345.6 ps at SS and 200.8 / 219.3 ps at FF (`clk` / `axi_clk`), 1.1 322.2 / 341.7 and 203.1 / 217.3 |
+| Clock insertion | within 5 ps of 1.1's at SS and FF | 324.0 / 348.1 ps at SS and 205.5 / 220.0 ps at FF (`clk` / `axi_clk`), 1.1 326.7 / 345.1 and 204.0 / 218.9 |
 | Full scan and clock gating | every register a scan flop | 13,309 scan flops (114 spares) in 16 chains, shift simulation passes; 114 clock gates and 30 spare gates |
-| Spare cells | about 1% of the cells, near the control logic | 114 clusters of 7 cells in 30 regions, every control register within 15.8 um of one |
-| SLVT share | at most 35% of cells | 12.8% |
+| Spare cells | about 1% of the cells, near the control logic | 114 clusters of 7 cells in 30 regions, every control register within 16.6 um of one |
+| SLVT share | at most 35% of cells | 8.9% |
 | Metal | signals M1 to M7, grid on M8 and M9 | routing check passes; grid of 1.1 |
-| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.35% on VSS, 1.39% on VDD (1.1: 1.78% and 1.33%) |
+| Static IR drop | at most 2% per rail, SRAMs at 1.5 mW | 1.40% on VSS, 1.79% on VDD (1.1: 1.91% and 1.42%) |
 | DRC, LVS | clean | LVS passes; DRC 0 markers; gate simulation 24 of 24 |
 | Coverage, mutants | as 1.1 | 100% of lines, 99.8% of branches; 27 of 30, 17 of 20 |
-| Cells | about 84,000 placed | 75,308 placed, 66,063 synthesized; hold buffers 3,656 (1.1: 9,068); wire 643 mm (1.1: 652 mm) |
+| Cells | about 84,000 placed | 74,975 placed, 65,796 synthesized; hold buffers 3,572 (1.1: 9,639); wire 652 mm (1.1: 644 mm) |
 
 Two results are measured besides sign-off. The project's withdrawn-shape
 check found no view or instance of `fakeram_256x128` in the kit set-up, the
@@ -195,34 +194,32 @@ accumulator read to the history write-back, against the bound of 10.
 
 ## Status
 
-Release 1.4 is **signed off**, all four implementations and release 1.0:
-the release run passed every project check of the five final layouts, the
-stepping's two proofs and the five sign-off runs (52 passed, 0 failed).
-The sign-off command with its release bars ended in `SIGNOFF PASS
-lieksa_iqd_lowpower: 30 passed` for stepping B, `SIGNOFF PASS
-lieksa_iqd_compact: 30 passed` for the compact derivative, `SIGNOFF PASS
-lieksa_iqd_1g5: 30 passed` for the 1.5 GHz grade,
-`SIGNOFF PASS lieksa_iqd_eco1: 31 passed` for 1.1 and `SIGNOFF PASS
-lieksa_iqd: 29 passed` for 1.0, and each record check found its recorded
-figures (19 of 19), the stepping's from run 33. CI (`.ci/run` on a clean
-clone with an empty home folder) passed on the release commit `04b28ee` in
-26 minutes. The later commits add the macro clock path check and its
-self-test (which `make ci` runs within `check-selftest`) and change
-documents, run records and this README; a CI rehearsal on commit
-`5c8cd66`, which holds all of them, gave 14 passed, 0 failed in 32 minutes
-with the package install, its self-test failing on the planted netlist as
-it must, and its stepping flow gave the same routed DEF as the working
-build and the release run.
+Release 1.5 is **signed off**, all four implementations and release 1.0.
+Each configuration's whole sign-off run with the release bars on the
+layouts of run 36 ended in `SIGNOFF PASS lieksa_iqd_eco1: 31 passed` for
+1.1, `SIGNOFF PASS lieksa_iqd_1g5: 30 passed` for the 1.5 GHz grade,
+`SIGNOFF PASS lieksa_iqd_compact: 30 passed` for the compact derivative,
+`SIGNOFF PASS lieksa_iqd_lowpower: 30 passed` for stepping B and `SIGNOFF
+PASS lieksa_iqd: 29 passed` for 1.0, each record check 19 of 19. Every
+project check of the five final layouts passed (47 steps, the stepping's
+two proofs included), as did the macro clock path check, and every layout
+was rebuilt from the committed scripts with the same final DEF. No release
+run from a clean checkout was made for release 1.5. A CI rehearsal
+(`.ci/run` on a clean clone with an empty home folder) on commit `a37226e`,
+which holds every change of the release but records and this README, gave
+14 passed, 0 failed in 23 minutes with the package install; its routed
+layouts of 1.0, the grade, the derivative and the stepping and its final
+ECO 1 layout equal those of the working build byte for byte.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
-with the skew allowed between the clock ports; the kit set-up without the
-withdrawn shape; synthesis, floorplan, grid, scan, clock trees, routing,
-the timing-repair stage, GDS and views; the view check; the project's
-checks; CI; functional ECO 1; the release runs of 1.0, 1.1, 1.2 and 1.3;
-the 1.5 GHz grade, its drop-in checks and its clock trees at 1.1's
-insertion; the compact derivative, its floorplan by region, grid, pins and
-checks; stepping B's power patch, proofs, spare cells, chain order, layout
-and whole sign-off run; the release run of 1.4.
+with the skew allowed between the clock ports and `scan_en` timed in shift;
+the kit set-up without the withdrawn shape; synthesis, floorplan, grid,
+scan, clock trees, routing, the timing-repair stage, GDS and views; the
+view check; the project's checks; CI; functional ECO 1; the 1.5 GHz grade,
+its drop-in checks and its clock trees at 1.1's insertion; the compact
+derivative; stepping B's power patch, proofs, spare cells and chain order;
+the kept commit, the shift timing of `scan_en` and of the gated registers,
+and the coverage reason of the swap branch, in all five implementations.
 `tb/pending` lists no open item.
 
 Open: nothing of the releases. The known weaknesses below are listed and
@@ -244,13 +241,17 @@ grade-views` in `build/grade` and signed off with `make grade-signoff-run`
 compact-final compact-views` in `build/compact` and signed off with `make
 compact-signoff-run` (`signoff/lieksa_iqd_compact.toml`). Commits
 `1724266`, `d2d3340`, `1d06cfc`, `ba21ae5` and `04b28ee` are the release
-commits of 1.0, 1.1, 1.2, 1.3 and 1.4. Stepping B is built by `make
+commits of 1.0, 1.1, 1.2, 1.3 and 1.4, and `89bd35a` holds every file that
+the layouts and sign-off runs of release 1.5 read. Stepping B is built by `make
 lowpower-final lowpower-views` in `build/lowpower` and signed off with `make
 lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
 1.1 sources after `eco/lowpower.patch`.
 
 ## Known weaknesses
 
+- The figures of release 1.5 come from the working build, where each
+  layout was also rebuilt from the committed scripts with the same final
+  DEF, not from a release run on a clean checkout.
 - Five mutants survive the bench (record `runs/mutants_baseline.rst`): an
   equivalent label choice in clustering, the report queue's bypass (one
   cycle of report latency, which no rule at the ports pins down), two clock
@@ -264,42 +265,41 @@ lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
   that also lost region words rests on `test=backpressure`, and a drop at
   the very edge of a stall's release, or before aborted frames that get no
   summary, is not reached.
-- A commit that meets a start of frame taking a pending set during the last
-  tile row's classification of the frame before finds no free set and is
-  dropped, as the specification states. `test=commit` reaches it at one
-  timing (42 cycles after the last group of the frame before) and one
-  arrangement of the three sets, and the set of the frame that is cut short
-  there cannot be seen from the ports.
+- `test=commit` reaches the commit that takes a set of a frame cut short at
+  one timing (42 cycles after the last group of the frame before) and one
+  arrangement of the three sets. That no kept tile row reads such a set
+  rests on the bound of block specification 7 (a row released within 159
+  cycles of its last group, a first tile row no sooner than 768 groups
+  after a start of frame), not on an assertion of its own.
 - The ECO stage matches gates and buffered copies by the kit's cell names,
   not by Liberty functions, and patches one register in one fill window. The
   proofs hold its result.
-- The SRAM clock pins lead the register mean by 61 to 123 ps at SS and 26
-  to 71 ps at FF in 1.1, and by 61 to 106 ps at SS in the 1.5 GHz grade,
-  against the plan's 60 ps; hold into the macros is met.
-- The 1.5 GHz grade's drop of 1.96% on VSS leaves 0.04% under the limit.
-  A trial with denser M6 straps read 1.58%, but was not taken (record of
-  the grade, Section 7).
-- The tree builder takes no latency target, and its latency moved by 20 ps
-  and more between layouts of the grade with small changes. The ECO stage
-  pads and trims a tree that comes early; a change that leaves a tree late
-  fails the grade's clock check and needs its tree settings looked at again.
-  Sign-off's own extraction reads the grade's `axi_clk` insertion 5.5 ps
-  later than 1.1's at SS, where the project's clock report, which the views
-  carry, reads 1.9 ps.
-- The grade's setup slack is 8.0 ps at SS and its worst input hold slack
-  7.0 ps at FF, for `rpt_ready` 10.0 ps of setup: little room for a chip
-  that leaves more skew or a later clock than the constraints allow.
-- The compact derivative's drop of 1.87% on VSS leaves 0.13%. Its worst
+- The SRAM clock pins lead the register mean by 22 to 90 ps at SS (59 on
+  average) and 9 to 51 ps at FF in 1.0 and 1.1, against the plan's 60 ps,
+  since the search that hangs their gates now leaves out the trunk; in the
+  grade the lead is 27 ps on average at SS and 11 ps at FF. Hold into every
+  macro is met.
+- 1.1's setup slack is 1.9 ps at SS, on the path from `scan_in[15]` to the
+  scan input of a register of the register block, and its drop of 1.91% on
+  VSS leaves 0.09% under the limit.
+- The tree builder takes no latency target, and its latency moved by 20 to
+  45 ps between layouts of this release with the netlist, the constraints
+  or the pins. The ECO stage pads and trims a tree toward 1.1's insertion;
+  1.0 and 1.1 end 4.5 ps late on `clk` at SS and 3.4 ps on `axi_clk`, which
+  their trunks, with no delay buffers to take out, cannot correct. The
+  grade and the stepping are within 5 ps of the new 1.1.
+- The grade's SRAM gates, hung off the trunk, leave the SRAM clock pins
+  only 27 ps ahead of the register mean at SS on average, and some behind
+  it; its setup (+19.2 ps) and macro hold are met.
+- The compact derivative's drop of 1.82% on VSS leaves 0.18%. Its worst
   nodes sit at large clock buffers (a gated clock's root in the filter
-  region, the tree's second level in C0), whose places move with each
-  placement, and the flow does not place them against the grid. M8 and M9
-  take no strap wider than 2 um and stand at their tightest pitch.
-- The derivative's setup slack is 6.5 ps at SS, on a classifier product
-  that the placer spread between the filter region's south strip and C0.
-  The placer keeps 45% of the classifier's cells in the filter region and
-  its south strip (39% in 1.1); the filter region still stands at 65.8%
-  after routing, within the plan's 70%. Its pixel inputs keep 26.4 ps of
-  setup, 58.9 ps less than in 1.1.
+  region), whose places move with each placement, and the flow does not
+  place them against the grid. M8 and M9 take no strap wider than 2 um and
+  stand at their tightest pitch.
+- The derivative's setup slack is 5.4 ps at SS, on a classifier product.
+  It keeps the old search that hangs its SRAM gates ("cost"), which can
+  pick the trunk or a net behind a register gate on another netlist; on
+  this one every macro sits behind its own gate alone.
 - The derivative's netlist is the synthesis of the 1.1 sources that ECO 1's
   proofs use, not a synthesis run of its own; the two would be the same
   run.
@@ -309,30 +309,23 @@ lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
   clustering's gated block (the else arm of `if (marker)`) cannot be
   reached, since its gate is closed in `IDLE` without a marker, so branch
   coverage is 99.8%.
-- In stepping B four SRAM gates lead the register mean by 42 to 51 ps at
-  the tree stage, below the 60 ps aim, and its line-store write data and
-  accumulator registers took more functional hold buffers (3,152 against
-  2,419 in 1.1). Hold into every macro is met.
 - The stepping's spare flops and their gates are held from the end of the
   tree's repair, so a hold miss on a spare's scan link after routing could
   not be repaired; none occurred.
-- The flow's search that hangs the SRAM gates on the tree in 1.0 to 1.3 can
-  pick a net behind a register clock gate on another netlist; the stepping
-  uses its own search, which takes only nets ahead of every register gate.
-  The layouts of 1.0 to 1.3 keep the old search. `make check-macro-clocks`
-  traced every macro clock pin of the five final netlists in the working
-  build back to `clk`: each of the 43 macros sits behind exactly its own
-  gate in all five, none below a register gate. The check came after the
-  release commit and is not part of `make signoff`, so a later netlist is
-  held to it only when it is run.
+- `make check-macro-clocks` traced every macro clock pin of the five final
+  netlists of run 36 back to `clk`: each of the 43 macros sits behind
+  exactly its own gate in all five, none below a register gate. It is not
+  part of `make signoff`, so a later netlist is held to it only when it is
+  run.
 - Sign-off's power figure leaves out the energy of the SRAMs' address and
-  data pins (3.5 mW at the workload's activity).
+  data pins (3.5 mW at the workload's activity in release 1.4; not measured
+  again).
 
 ## Handed over
 
 | Item | Where |
 |---|---|
-| Stepping B, release 1.4: the same views and the list of spare cells | `make lowpower-views`, in `build/lowpower/views` |
+| Stepping B: the same views and the list of spare cells | `make lowpower-views`, in `build/lowpower/views` |
 | The compact derivative: GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints | `make compact-views`, in `build/compact/views` |
 | The 1.5 GHz grade: the same views | `make grade-views`, in `build/grade/views` |
 | The 1.4 GHz grade, release 1.1: the same views | `make eco1-views`, in `build/eco1/views` |
@@ -370,7 +363,7 @@ stepping's RTL against 1.1's (with its self-test), and runs the project's
 floorplan, withdrawn-shape, four-state and self-test checks. It then runs
 the 1.0 final stage and the ECO 1 stage on it, holds the ECO's routed
 figures to zero, and proves the ECO netlist equal to the patched RTL. It
-ends with a line `N passed, M failed`, in about 27 minutes. CI leaves out
+ends with a line `N passed, M failed`, in about 25 minutes. CI leaves out
 the GDS, the views, the project's checks of the final layouts, the
 derivative's coverage and mutants (those of 1.1 run on the same RTL and
 bench) and the five whole sign-off runs, which `make signoff` runs.
@@ -386,7 +379,8 @@ its equivalence proof and its proof against the 1.1 sources) and the whole
 sign-off run of each configuration (`SIGNOFF_ARGS=--release` for the
 release bars, `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`); the
 release run of 1.4 took 259 minutes, 200 of them in the five sign-off
-runs. `build/` may be a link to a folder elsewhere;
+runs. In release 1.5 the five whole sign-off runs took 36 to 62 minutes
+each in the working build, two at a time. `build/` may be a link to a folder elsewhere;
 make rebuilds everything in it from committed files. `make grade-paths`,
 `make compact-paths` and `make lowpower-paths` table the worst path of each
 class of the grade, the derivative and the stepping against 1.1 from the
