@@ -213,7 +213,11 @@ register block, and its drop rose from 1.78% to 1.91% on VSS.
   record check's tolerance of this run's; no whole run with ``--record``
   was made.
 * The SRAM clock leads of 1.0, 1.1 and the grade stand below the plan's
-  60 ps (Section 2 of the README's weaknesses); hold into every macro and
-  setup are met in sign-off.
+  60 ps (the README's known weaknesses); hold into every macro and setup
+  are met in sign-off.
+* A CI rehearsal (``.ci/run`` on a clean clone with an empty home folder)
+  on commit ``a37226e`` gave 14 passed, 0 failed in 23 minutes; its routed
+  layouts of 1.0, the grade, the derivative and the stepping and its final
+  ECO 1 layout equal the working build's byte for byte.
 * Paths, power and drop figures that rest on the typical-only SRAM views
   are estimates.
