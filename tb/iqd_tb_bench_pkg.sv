@@ -1514,6 +1514,22 @@ package iqd_tb_bench_pkg;
         send_frame(frame);
       end
       drain();
+
+      // All eight table entries open, each continued by a run of the next
+      // row: with no free entry, every run has to take the label of the
+      // region above it. Rows 6 to 9 hold eight columns of one tile each,
+      // row 10 joins them in pairs, and rows 12 to 15 hold eight more
+      // columns, the last at column 15, that stay open to the end of the
+      // frame. Camera 6 still flags its tiles of rows 0 to 3 from the hook
+      // above, one region that closes at row 4: 1 + 4 + 8 = 13 regions.
+      mark  = received.size();
+      frame = make_frame(6);
+      for (int ty = 6; ty <= 9; ty++) mark_tiles(frame, ty, 0, 14, 2);
+      for (int tx = 0; tx <= 12; tx += 4) mark_tiles(frame, 10, tx, tx + 2);
+      for (int ty = 12; ty <= 15; ty++) mark_tiles(frame, ty, 1, 15, 2);
+      send_frame(frame);
+      drain();
+      check_frame_words(mark, 13, 1'b0, 1'b0, "eight open regions");
       check_status("regions");
     endtask
 
