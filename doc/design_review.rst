@@ -37,7 +37,7 @@ covers it, with its result where it is a figure.
      - 16 final regions need 17 to 23 table entries during the frame.
      - serious
      - Regions are sent as they close, the open table has 8 entries, and the limit applies to sent regions.
-     - ``test=regions``
+     - ``test=regions``: 16 and 17 regions, and a frame whose rows keep all 8 entries open, each continued by a run below it
    * - R4
      - A one-cycle core event between ``axi_clk`` edges is lost, and a one-cycle AXI command acts twice in the core.
      - serious

@@ -281,7 +281,11 @@ were found.
 
 A row of 16 tiles holds at most 8 separate runs, so at most 8 regions are
 open after any row. Clustering keeps a table of 8 open regions and the run
-labels of the last row.
+labels of the last row. A run takes the entry of the first region of the
+last row that it touches, and a free entry only when it touches none; each
+further region that it touches is merged into its entry, which frees the
+other. So a row of 8 runs below 8 open regions, each run continuing one of
+them, needs no free entry.
 
 5.3 End of frame
 ----------------

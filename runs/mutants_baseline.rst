@@ -117,7 +117,8 @@ numbered 108 in those runs, for the same mutant.
 Number Mutant                                                Why no run fails
 ====== ===================================================== ====================================================
 1      ``iqd_cluster`` touch_column, one compare bit         a run starting at column 13 takes a new label and
-                                                             merges at column 14, giving the same records
+                                                             merges at column 14, giving the same records (the
+                                                             entry is always free: see Section 6)
 10     ``iqd_report_queue`` bypass held off                  every word leaves one cycle later; no report
                                                              latency is specified at the ports
 94     ``iqd_tile_accum`` pipeline gate enable stuck at 1    only power changes: idle sets add zero
@@ -125,3 +126,45 @@ Number Mutant                                                Why no run fails
 107    ``iqd_classifier`` last tile not waiting for the      clustering always finishes a marker long before
        clustering                                            the next row's last tile
 ====== ===================================================== ====================================================
+
+6 A fault outside the draw: the touch search found nothing
+==========================================================
+
+The check draws its mutants from single bits. A one-line fault outside
+that draw, the assignment of the found column removed from ``lowest_from``
+in ``iqd_cluster.sv``, passed every bench run of release 1.5. With it,
+every run of tiles takes a free table entry and merges the region above it
+at the first tile that touches it. While an entry is free this gives the
+same records; the bench never had all eight entries open when a run that
+continues a region began.
+
+``test=regions`` now ends with a frame on camera 6 that keeps all eight
+entries open for three rows in a row, twice: eight one-tile columns in rows
+6 to 9 (joined in pairs in row 10) and eight more in rows 12 to 15, the last
+at column 15. The frame's words are checked against the model, and its
+region words are counted (13, with camera 6's older region in rows 0 to 3).
+The fault was put into a copy of the RTL, with the RTL's assertions removed
+as the mutant check removes them, and the run failed at the report port:
+
+::
+
+    ERROR cycle 81566: report word 601110480000a620 (region cam 6 frame 1
+      index 1 class 1 tiles 9 merged 0 x 0-2 y 6-10), model 601110580000a620
+      (region cam 6 frame 1 index 1 class 1 tiles 11 merged 0 x 0-2 y 6-10)
+
+Without the fault the run passes, and the eleven runs take 25.6 s of
+simulation. The mutant check on the RTL with this bench (``--only
+coverage,mutants``, 4 cores, 421 s) caught 28 of 30 and 17 of 20, with the
+five survivors of Section 5.
+
+Survivor 1 inverts bit 1 of the column in the compare for column 14 alone,
+so at column 13 the search skips column 14. Only a run that starts at
+column 13 and first touches the row above at column 14 sees it: it takes a
+free entry and merges at column 14. No new frame reaches a missing entry
+there. The run starting at column 13 needs column 12 empty, so at most six
+runs lie in columns 0 to 11, each holding one entry once its merges are
+done, and the region above columns 14 and 15 holds one more: at most seven
+of the eight entries are open when the run begins, and the extra one is
+always free. Close order, indexes and records do not depend on the label,
+so no output can show this mutant.
+
