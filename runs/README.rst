@@ -78,6 +78,7 @@ Run  Netlist                       Stage       WNS (ps)   TNS (ns)    Hold      
 36   grade, plain tree             final       40.1       0.0         7.2         0         0      12,542
 36   compact derivative            final       31.7       0.0         5.7         0         0      12,381
 36   stepping B                    final       42.6       0.0         7.0         0         0      12,092
+37   release 1.5, clean checkout   final       42.6       0.0         7.0         0         0      12,092
 ===  ============================  ==========  =========  ==========  ========  ========  =====  ==========
 
 Sign-off's timing, electrical and clock checks passed on the final layout of
@@ -141,6 +142,11 @@ gates of every full-die layout hung off the trunk, and the padding aimed at
 the target plus the routing gain (record ``release_1_5.rst``). Each
 configuration was signed off with the release bars in the working build.
 The figures are the flow's; 1.1's area is sign-off's, without taps.
+Run 37 is the release run of 1.5: ``make signoff`` with the release bars on
+a clean checkout of the commit that adds the eight-entry frame to
+``test=regions`` rebuilt the five layouts of run 36 byte for byte and gave
+SIGNOFF PASS for the five configurations (record ``release_run_1_5.rst``);
+its row repeats the stepping's figures.
 
 Run 6 times shift with the scan flops held in shift rather than the port, so
 that the registers behind clock gates are timed in shift. Run 7 adds a second
@@ -182,4 +188,5 @@ Record                          Subject
 ``lowpower.rst``                stepping B of the 1.4 GHz block (runs 31 to 34)
 ``release_1_4.rst``             release run of 1.4 (run 35)
 ``release_1_5.rst``             release 1.5, kept commits and scan_en (run 36)
+``release_run_1_5.rst``         release run of 1.5, eight-entry bench case (run 37)
 ==============================  ====================================================

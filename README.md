@@ -40,6 +40,17 @@ The new layouts keep each slot: 1.0, 1.1, the grade and the stepping draw
 the pins of release 1.1 and trim their trees to its insertion, and the
 derivative keeps its own outline and pins.
 
+`test=regions` also holds a frame that keeps all eight entries of
+clustering's region table open while the runs of the next rows continue
+them (block specification, Section 5.2). A fault of clustering's touch
+search that never finds the region above passed every earlier bench run
+and fails this frame at the report port (record
+[runs/mutants_baseline.rst](runs/mutants_baseline.rst), Section 6). The
+release run (layout run 37, `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout of commit `04a81b0`, which adds the frame) rebuilt the five
+layouts of run 36 byte for byte and signed them off with this bench
+(record [runs/release_run_1_5.rst](runs/release_run_1_5.rst)).
+
 ## Earlier releases
 
 Release 1.4 added stepping B, a new layout of the 1.1 function for the slot
@@ -86,15 +97,17 @@ the same run are in [runs/layout.png](runs/layout.png),
 ## Targets and results
 
 The figures below come from layout run 36, the layouts of the corrected
-sources in the working build (commit `89bd35a` for every file that the
-layouts and sign-off read), and from the whole sign-off run of each
-configuration with the release bars on them (`signoff run ... --release`;
-record [runs/release_1_5.rst](runs/release_1_5.rst)). The configurations
+sources (commit `89bd35a` for every file that the layouts read), and from
+the whole sign-off run of each configuration with the release bars on them
+(record [runs/release_1_5.rst](runs/release_1_5.rst)). The release run of
+commit `04a81b0` (layout run 37, record
+[runs/release_run_1_5.rst](runs/release_run_1_5.rst)) rebuilt the same five
+final layouts on a clean checkout and gave the same figures with the
+bench's new frame. The configurations
 are `signoff/lieksa_iqd_eco1.toml` (1.1), `signoff/lieksa_iqd_1g5.toml`
 (the grade), `signoff/lieksa_iqd_compact.toml` (the derivative),
 `signoff/lieksa_iqd_lowpower.toml` (the stepping) and
-`signoff/lieksa_iqd.toml` (1.0). No release run from a clean checkout was
-made for release 1.5. Paths through the SRAMs rest on typical-only views,
+`signoff/lieksa_iqd.toml` (1.0). Paths through the SRAMs rest on typical-only views,
 so their timing, power and drop figures are estimates.
 
 ### 1.4 GHz grade (release 1.1)
@@ -195,16 +208,18 @@ accumulator read to the history write-back, against the bound of 10.
 ## Status
 
 Release 1.5 is **signed off**, all four implementations and release 1.0.
-Each configuration's whole sign-off run with the release bars on the
-layouts of run 36 ended in `SIGNOFF PASS lieksa_iqd_eco1: 31 passed` for
+The release run (layout run 37: `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout of commit `04a81b0`, 265 minutes) rebuilt the layouts of run
+36 byte for byte, passed every project check of the five final layouts
+(the stepping's two proofs included), and each configuration's whole
+sign-off run with the release bars ended in `SIGNOFF PASS lieksa_iqd_eco1: 31 passed` for
 1.1, `SIGNOFF PASS lieksa_iqd_1g5: 30 passed` for the 1.5 GHz grade,
 `SIGNOFF PASS lieksa_iqd_compact: 30 passed` for the compact derivative,
 `SIGNOFF PASS lieksa_iqd_lowpower: 30 passed` for stepping B and `SIGNOFF
-PASS lieksa_iqd: 29 passed` for 1.0, each record check 19 of 19. Every
-project check of the five final layouts passed (47 steps, the stepping's
-two proofs included), as did the macro clock path check, and every layout
-was rebuilt from the committed scripts with the same final DEF. No release
-run from a clean checkout was made for release 1.5. A CI rehearsal
+PASS lieksa_iqd: 29 passed` for 1.0, each record check 19 of 19, as in
+the working build's runs on the same layouts. The macro clock path check
+(`make check-macro-clocks`) passed on the release run's five final
+netlists. A CI rehearsal
 (`.ci/run` on a clean clone with an empty home folder) on commit `a37226e`,
 which holds every change of the release but records and this README, gave
 14 passed, 0 failed in 23 minutes with the package install; its routed
@@ -241,19 +256,18 @@ grade-views` in `build/grade` and signed off with `make grade-signoff-run`
 compact-final compact-views` in `build/compact` and signed off with `make
 compact-signoff-run` (`signoff/lieksa_iqd_compact.toml`). Commits
 `1724266`, `d2d3340`, `1d06cfc`, `ba21ae5` and `04b28ee` are the release
-commits of 1.0, 1.1, 1.2, 1.3 and 1.4, and `89bd35a` holds every file that
-the layouts and sign-off runs of release 1.5 read. Stepping B is built by `make
+commits of 1.0, 1.1, 1.2, 1.3 and 1.4, `89bd35a` holds every file that
+the layouts of release 1.5 read, and `04a81b0` is the commit of its release
+run. Stepping B is built by `make
 lowpower-final lowpower-views` in `build/lowpower` and signed off with `make
 lowpower-signoff-run` (`signoff/lieksa_iqd_lowpower.toml`); its RTL is the
 1.1 sources after `eco/lowpower.patch`.
 
 ## Known weaknesses
 
-- The figures of release 1.5 come from the working build, where each
-  layout was also rebuilt from the committed scripts with the same final
-  DEF, not from a release run on a clean checkout.
 - Five mutants survive the bench (record `runs/mutants_baseline.rst`): an
-  equivalent label choice in clustering, the report queue's bypass (one
+  equivalent label choice in clustering (a run that starts at column 13
+  takes a free entry, of which one is always left there, and merges), the report queue's bypass (one
   cycle of report latency, which no rule at the ports pins down), two clock
   gate enables that only change power, and a classifier wait that no input
   reaches.
@@ -378,9 +392,8 @@ stepping also the pin and insertion comparison with 1.1; for the stepping
 its equivalence proof and its proof against the 1.1 sources) and the whole
 sign-off run of each configuration (`SIGNOFF_ARGS=--release` for the
 release bars, `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`); the
-release run of 1.4 took 259 minutes, 200 of them in the five sign-off
-runs. In release 1.5 the five whole sign-off runs took 36 to 62 minutes
-each in the working build, two at a time. `build/` may be a link to a folder elsewhere;
+release run of 1.5 took 265 minutes, 202 of them in the five sign-off
+runs, one after the other. `build/` may be a link to a folder elsewhere;
 make rebuilds everything in it from committed files. `make grade-paths`,
 `make compact-paths` and `make lowpower-paths` table the worst path of each
 class of the grade, the derivative and the stepping against 1.1 from the
