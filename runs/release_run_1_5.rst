@@ -108,3 +108,8 @@ Mutants, all / control     28 / 17     28 / 17     28 / 17     28 / 17     27 / 
   changes no output.
 * Paths, power and drop figures that rest on the typical-only SRAM views
   are estimates.
+* A CI rehearsal (``.ci/run`` on a clean clone with an empty home folder)
+  on commit ``e330382``, which holds every change but this record and the
+  README, gave 14 passed, 0 failed in 35 minutes; its routed layouts of
+  1.0, the grade, the derivative and the stepping and its final ECO 1
+  layout equal this run's byte for byte.

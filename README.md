@@ -220,11 +220,11 @@ PASS lieksa_iqd: 29 passed` for 1.0, each record check 19 of 19, as in
 the working build's runs on the same layouts. The macro clock path check
 (`make check-macro-clocks`) passed on the release run's five final
 netlists. A CI rehearsal
-(`.ci/run` on a clean clone with an empty home folder) on commit `a37226e`,
-which holds every change of the release but records and this README, gave
-14 passed, 0 failed in 23 minutes with the package install; its routed
+(`.ci/run` on a clean clone with an empty home folder) on commit `e330382`,
+which holds every change but the release run's records and this README,
+gave 14 passed, 0 failed in 35 minutes with the package install; its routed
 layouts of 1.0, the grade, the derivative and the stepping and its final
-ECO 1 layout equal those of the working build byte for byte.
+ECO 1 layout equal the release run's byte for byte.
 
 Closed: the specification, model, RTL and testbench; constraints by mode
 with the skew allowed between the clock ports and `scan_en` timed in shift;
@@ -377,7 +377,7 @@ stepping's RTL against 1.1's (with its self-test), and runs the project's
 floorplan, withdrawn-shape, four-state and self-test checks. It then runs
 the 1.0 final stage and the ECO 1 stage on it, holds the ECO's routed
 figures to zero, and proves the ECO netlist equal to the patched RTL. It
-ends with a line `N passed, M failed`, in about 25 minutes. CI leaves out
+ends with a line `N passed, M failed`, in 25 to 35 minutes. CI leaves out
 the GDS, the views, the project's checks of the final layouts, the
 derivative's coverage and mutants (those of 1.1 run on the same RTL and
 bench) and the five whole sign-off runs, which `make signoff` runs.
